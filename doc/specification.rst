@@ -1,0 +1,486 @@
+Mortar-BIRA specification
+=========================
+
+Mortar-BIRA is the built-in redundancy analyzer of an HBM3E base die. The die's
+memory test engine streams the fail records of eight channels into the block, one
+valid/ready lane per channel, and the block answers every repair region with the
+spare rows and columns that repair it, or with the reason why nothing can. The
+base die carries two of these blocks for its 16 channels.
+
+Each lane ends in its own tile. The tile is one hardened block, ``bira_tile``,
+placed eight times in the top level, ``bira_top``. The top holds the lane pipes,
+a two-entry result buffer per tile, the result arbiter, an APB4 register port on
+its own clock, and test control. The kit is ASAP7 and the core clock ``clk`` runs
+at 1.2 GHz (833 ps), an eighth of the 9.6 Gb/s pin rate.
+
+The port and register tables are in the Mortar-BIRA interface document. This
+document defines what the block does with them.
+
+Fail records
+------------
+
+A fail record is 24 bits.
+
+======  =========  ===============================================
+bits    field      meaning
+======  =========  ===============================================
+23      last       last fail record of this region
+22:16   region     repair region select (0 to 127)
+15:6    row        row within the 1,024-row region
+5:0     col        column group within 64
+======  =========  ===============================================
+
+A repair region has three spare rows and three spare columns. A region exists
+from its first record to the record with ``last`` set. A region with a single
+record has ``last`` set on it. The records of up to ``REGIONS`` regions of one
+lane can interleave. ``REGIONS`` is the tile's size parameter (accepted 1 to 3,
+set to 2) and the ID register reports it.
+
+Analyzing one region
+--------------------
+
+Each tile holds ``REGIONS`` analyzers and one evaluation engine that they
+share. An analyzer is the fail store of one open region. When the region's last
+fail has been stored, the store is copied into the engine's closing register
+and the engine evaluates it while the analyzer takes a new region.
+
+Fail store
+~~~~~~~~~~
+
+The store holds up to 24 fails (row and column) in arrival order, up to six
+pivots, and a status. Each record of the region is handled in order, as long as
+the status is 0:
+
+1. The record is dropped if its row and column equal a stored fail, if its row
+   already holds four stored fails, or if its column already holds four stored
+   fails. A line with four fails must take a spare, because four columns (or
+   rows) would otherwise be needed for it, and that spare then covers the
+   dropped record too.
+2. Otherwise, a record that shares no row and no column with any pivot would
+   become a pivot. If six pivots exist already, the status becomes 1 (more than
+   six pivots). Seven fails that share no line need seven spares.
+3. Otherwise, if 24 fails are stored, the status becomes 2 (fail store
+   overflow). Six spare lines of at most four stored fails each cover at most
+   24 stored fails.
+4. Otherwise the record is stored at the next index. If step 2 found it free of
+   every pivot line, it becomes the next pivot.
+
+Once the status is 1 or 2, the rest of the region's records are accepted and
+ignored up to its last fail, and the result carries the status and no spares.
+The drop and pivot decision for a record is made in the cycle in which the
+record reaches the store, because the next record of the same region compares
+against it.
+
+For every stored fail and every pivot, the store keeps a row-match and a
+column-match flag. The same comparators that make the drop and pivot decisions
+fill them: a new fail fills its own row of flags, and a new pivot fills its
+column of flags. For the completion stages, the store also keeps the upper
+triangle of the 24-by-24 fail-to-fail row-match and column-match matrices. The
+entry for fails ``i < j`` is set when ``j`` is stored. Only the upper triangle
+is needed, because the completion always looks forward from the first
+uncovered fail. Each stored fail also keeps the number of stored fails on its
+row and on its column (1 to 4), so "the row holds four" is an OR over the
+comparator outputs and not a count.
+
+Coverage units
+~~~~~~~~~~~~~~
+
+The engine holds twenty coverage units, one for each ordering of three R and
+three C letters over six slots. They are numbered in lexicographic order with R
+before C.
+
+====  ======  ====  ======  ====  ======  ====  ======
+unit  slots   unit  slots   unit  slots   unit  slots
+====  ======  ====  ======  ====  ======  ====  ======
+0     RRRCCC  5     RCRCRC  10    CRRRCC  15    CRCCRR
+1     RRCRCC  6     RCRCCR  11    CRRCRC  16    CCRRRC
+2     RRCCRC  7     RCCRRC  12    CRRCCR  17    CCRRCR
+3     RRCCCR  8     RCCRCR  13    CRCRRC  18    CCRCRR
+4     RCRRCC  9     RCCCRR  14    CRCRCR  19    CCCRRR
+====  ======  ====  ======  ====  ======  ====  ======
+
+With ``p`` pivots, slot ``j < p`` gives pivot ``j`` its row (R) or its column
+(C). These are the unit's pivot lines, and a stored fail on one of them is
+covered. Each unit's letters are constants, so the pivot lines are a fixed
+choice of match flags.
+
+The two completion stages then add lines one at a time. The slot 4 stage runs
+when ``p <= 4`` and the slot 5 stage runs when ``p <= 5``, in that order. A
+stage takes the first stored fail, in store order, that the unit's lines do not
+yet cover, and adds its row (if the unit's letter for that slot is R) or its
+column (C). If every stored fail is covered already, the stage adds nothing and
+the spare stays unused. Because every fail ahead of the first uncovered one is
+covered, the new line only needs the upper triangle of the match matrices. At
+``p <= 3`` the same two stages run, still with the letters of slots 4 and 5, and
+slots ``p`` to 3 stay unused. A subset of a unit's slots never holds more than
+three of either letter, so a unit never assigns more than three rows or three
+columns.
+
+A unit succeeds when its lines cover every stored fail.
+
+Selection
+~~~~~~~~~
+
+The lowest-numbered successful unit gives the result with status 0. Its spare
+rows are its R lines in the order they were assigned (pivot slots in slot
+order, then slot 4, then slot 5), and its spare columns likewise. If no unit
+succeeds and ``p <= 3``, the result has status 0 with every pivot's row and
+every pivot's column, in pivot order (the fallback). This is always a repair,
+because a stored fail that shared no line with a pivot would have become one.
+If no unit succeeds and ``p >= 4``, the region is unrepairable with status 3.
+
+The search is exact. Every fail must be covered by its row or its column. The
+pivots share no line, so a repair gives each pivot a line of its own, and the
+orderings try every such choice. A completion stage branches on the first fail
+that the earlier lines leave uncovered, and the ordering of the letters left
+over tries both ways for it. For ``p >= 4`` the pivots and the two completion
+slots reach all six spares. For ``p <= 3`` a repair always exists. The
+reference model checks the verdict against a brute-force search over every
+choice of up to three rows and three columns, on the region's dropped fails
+too.
+
+Example
+~~~~~~~
+
+Six fails on a diagonal, (0,0) to (5,5), are all pivots. A seventh record
+(3,0) with ``last`` set shares column 0 with pivot 0 and row 3 with pivot 3, so
+it is stored. Unit 0 (RRRCCC) gives pivots 0 to 2 their rows and pivots 3 to 5
+their columns, which leaves (3,0) uncovered. Unit 1 (RRCRCC) gives pivot 3 its
+row, which covers it, so the result is rows 0, 1, 3 and columns 2, 4, 5.
+
+Results
+-------
+
+The result is 64 bits, one for each region that had at least one fail record.
+
+======  ============================================================
+bits    field
+======  ============================================================
+63:57   region
+56:54   status: 0 repaired, 1 more than six pivots, 2 fail store
+        overflow, 3 no assignment covers, 4 not analyzed
+53:43   first spare row: valid (53), row (52:43)
+42:32   second spare row: valid (42), row (41:32)
+31:21   third spare row: valid (31), row (30:21)
+20:14   first spare column: valid (20), column group (19:14)
+13:7    second spare column: valid (13), column group (12:7)
+6:0     third spare column: valid (6), column group (5:0)
+======  ============================================================
+
+Unused spares and every spare field of a result with status 1 to 4 are zero.
+The top adds the lane number on ``res_lane``, so the 64 bits stay the tile's.
+
+Regions in a lane
+-----------------
+
+A tile tracks each analyzer as free, open (holding region ``x`` and accepting
+its records) or closed (its last fail stored, waiting to be copied). A skip
+mark bit for each of the 128 region numbers records regions that could not be
+analyzed. Each record at the tile input is handled by the first rule that
+applies:
+
+1. Region ``x`` is marked skipped. The record is dropped. If it is the last
+   fail, the mark is cleared and a result with status 4 is issued.
+2. An open analyzer holds ``x``. The record goes to that analyzer. If it is the
+   last fail, the analyzer becomes closed.
+3. A free analyzer exists. The lowest-numbered free analyzer opens for ``x``
+   and takes the record (a single-record region opens and closes at once).
+4. Some analyzer is closed. The record waits at the tile input until that
+   analyzer is copied and free.
+5. Every analyzer is open. Region ``x`` is skipped. If the record is its last
+   fail, a result with status 4 is issued at once. Otherwise ``x`` is marked.
+
+A record is never stalled waiting for an open region to close, because the
+last fail that would close it may be queued behind that record. Rule 4 waits
+only on a closed analyzer, which the engine frees within a bounded time while
+results drain. Records match only open analyzers, so a region number may be
+reused right after its last fail, while the earlier region with that number is
+still closed.
+
+Whether a region is analyzed or skipped depends only on the order of the
+lane's records, never on timing. Results of a lane leave in the order of the
+last fails that produced them. The reference model relies on both rules.
+
+Closing and the close queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every record that ends a region (rule 1 or 5 with ``last`` set, or rule 2 or 3
+with ``last`` set) puts a token into the tile's close queue. The queue holds
+``REGIONS + 2`` tokens. A token names either a closed analyzer or a skipped
+region number. The engine takes tokens in order. For an analyzer token it
+copies the analyzer's store into the closing register, and the analyzer is
+free from the next cycle. For a skipped token it loads the region number with
+status 4.
+
+The last fail's entry is written to the store at the end of the store cycle,
+and the copy happens one cycle later, so a copy always contains it.
+
+Engine
+~~~~~~
+
+The engine evaluates one closing register in three cycles:
+
+1. coverage of each unit's pivot lines and the slot 4 stage,
+2. the slot 5 stage,
+3. selection into the tile's result stage.
+
+The closing register can be loaded again at the end of the third cycle, so the
+engine takes a new region every three cycles. If the tile's result stage is
+full, the third cycle repeats until it has room.
+
+Pipeline and latency
+--------------------
+
+The table counts rising edges of ``clk`` from the edge that accepts the last
+fail at the top port (edge 0), for a lane whose tile is not stalled.
+
+====  =====================================================================
+edge  register loaded
+====  =====================================================================
+0     top port stage (the record is accepted)
+1     spine stage of the lane pipe
+2     tile input stage
+3     analyzer store (drop and pivot decision made in the cycle before)
+4     closing register
+5     unit coverage after the pivot lines and the slot 4 stage
+6     slot 5 stage
+7     tile result stage
+8     top result buffer
+9     result output register (``res_valid`` rises)
+====  =====================================================================
+
+So the result of a region leaves 9 cycles after its last fail entered, against
+12 allowed without contention. The three spare cycles leave room to split the
+coverage stage if timing asks for it.
+
+Every stage between two registers is a valid/ready stage with a registered
+ready, built as a two-entry skid buffer. A record passes through an empty stage
+in one cycle. A stage that is full holds its data, and ``fail_ready`` at the
+port falls once every stage between the port and the stalled point is full.
+
+Throughput and stalls
+---------------------
+
+A lane accepts one record per cycle while its tile is not stalled, which is
+9.6 billion records a second for the block. A lane stalls only in these cases:
+
+* A record would open a region (rule 4 above) while no analyzer is free and at
+  least one is closed. It waits until the engine copies a closed analyzer.
+* A record would end a region while the close queue is full.
+* Results back up. With ``res_ready`` low, the output register, the top result
+  buffer and the tile result stage fill, the engine's third cycle then waits,
+  the close queue fills, and the two cases above follow.
+
+Because the engine takes a region every three cycles, a lane runs at the full
+rate while its regions have three or more records each, whatever their
+interleaving, as long as results drain. A stream of single-record regions runs
+at one record every three cycles. The output port carries one result a cycle
+for all eight lanes, so the block runs at the full rate of every lane only
+while the lanes' regions average eight records or more. The functional
+workload uses regions of 10 to 16 records with six pivots each.
+
+Result arbitration
+------------------
+
+Each tile's results enter its own two-entry buffer in the top. The arbiter
+moves one result a cycle into the output register when the register is empty
+or being read. When several buffers hold results, it takes the first one in
+lane order after the most recently granted lane (round robin). ``res_valid``,
+``res_data`` and ``res_lane`` stay stable until ``res_ready`` is seen high.
+
+Clocks and resets
+-----------------
+
+============  ===========  ========  ========================================
+clock         source port  period    clocks
+============  ===========  ========  ========================================
+clk           clk          0.833 ns  core logic of every tile and the top
+apb_pclk      apb_pclk     10 ns     APB register port, asynchronous to clk
+scan_clk0..3  scan_clk0..3 5 ns      shift and capture of group 0 to 3
+scan_clk      scan_clk     5 ns      the tile's view of its group's clock
+============  ===========  ========  ========================================
+
+Every register has a synchronous reset or none. ``rst_n`` and ``apb_presetn``
+are asynchronous inputs and are synchronized in their own domains by two
+flip-flops. The synchronized core reset is registered once more for each
+tile's ``rst_n``. Every port is qualified by its level's synchronized reset, so
+no transfer completes on the edge that resets the logic behind it.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Edges are counted on ``clk``. Edge 0 is the first rising edge that samples
+``rst_n`` low.
+
+* After edge 1, ``fail_ready`` and ``res_valid`` are low. Edge 1 is the last
+  edge on which a record or a result can transfer.
+* Edge 2 resets the top's core logic and edge 3 resets the tiles. Records and
+  results in flight are lost, and every analyzer, skip mark and counter is
+  cleared.
+* The APB domain keeps working. A read of a core register that is waiting when
+  the APB domain sees the core reset ends with ``apb_pslverr``. A read of a
+  core register that starts while the APB domain sees the core in reset ends
+  with ``apb_pslverr`` at once.
+
+For release, edge 0 is the first rising edge that samples ``rst_n`` high.
+``fail_ready`` rises after edge 1, so edge 2 is the first that can accept a
+record. ``res_ready`` is ignored up to and including edge 1.
+
+``rst_n`` must stay low for at least three ``apb_pclk`` periods and four ``clk``
+cycles while both clocks run, so that the APB domain sees every core reset.
+The core holds its acknowledge toggle unchanged for the whole reset. After the
+reset it clears the toggle first and signals that it is ready one cycle later,
+so the APB domain never reads a cleared toggle as an answer to its request.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+Edges are counted on ``apb_pclk``. After edge 1 of an ``apb_presetn`` low
+period, ``apb_pready`` and ``apb_pslverr`` are low, and edge 2 resets the APB
+domain. An access that is under way is abandoned. The core keeps analyzing and
+counting. The core domain sees the APB reset through its own synchronizer and
+clears its request synchronizer and its acknowledge toggle.
+
+After release (edge 0 samples ``apb_presetn`` high), edge 2 is the first edge
+at which an access phase is seen. An access whose access phase begins earlier
+is held with ``apb_pready`` low and served from edge 2. Until edge 3 the APB
+domain still treats the core as in reset, so a core-register read seen at edge
+2 ends with ``apb_pslverr``. ID and status reads are served normally.
+
+Counter reads across the clock domains
+--------------------------------------
+
+The counters live in the core domain. A read of a counter, or a write of the
+counter clear, makes the APB domain register the address and the operation and
+toggle its request. The core synchronizes the toggle with two flip-flops. In
+the cycle after it sees the change, it copies the addressed counter into a
+32-bit holding register (or clears every counter) and toggles its acknowledge.
+The APB domain synchronizes the acknowledge with two flip-flops and completes
+the access with ``apb_pready`` in the next cycle, with ``apb_prdata`` taken from
+the holding register. The address and operation registers stay unchanged while
+a request is open, and the holding register stays unchanged while the
+acknowledge is open, so both crossings are qualified by the synchronized
+toggles.
+
+The APB domain also synchronizes the core's ready flag. While it sees the core
+not ready, it returns its request toggle to the acknowledge value, ends a
+waiting access with ``apb_pslverr`` and answers every new core-register access
+with ``apb_pslverr``. A waiting access whose acknowledge arrives before the
+core reset is seen completes normally with the copy that was made for it.
+
+Test modes
+----------
+
+=========  ===========  =========  ==============================================
+mode       test_mode    scan_en    clocks
+=========  ===========  =========  ==============================================
+func       0            0          clk, apb_pclk
+shift      1            1          scan_clk0 to scan_clk3
+capture    1            0          scan_clk0 to scan_clk3
+=========  ===========  =========  ==============================================
+
+Every register is a scan flip-flop. With ``test_mode`` high, every register of
+a level, the APB domain included, is clocked by that level's scan clock through
+its clock mux. Group ``g`` is tile row ``g``, which holds lanes ``g`` and
+``g + 4``, and the top's own logic is group 0. The shift clocks of the four
+groups rise at 0, 1.25, 2.5 and 3.75 ns of their 5 ns period, so a group's
+shift current does not coincide with the next group's.
+
+Each tile has two chains and the top two more. Top chains ``2t`` and ``2t + 1``
+are tile ``t``'s, and chains 16 and 17 are the top's own. Chains never leave a
+level, so no shift path crosses a group. Functional paths between groups are
+still timed in every mode with the offsets, and close setup and hold there.
+The scan ports of each group are timed against that group's clock, and the
+test protocol gives each group its own input and strobe timing.
+
+While ``scan_en`` is high, ``fail_ready``, ``res_valid`` and ``apb_pready`` are
+held low, so shift data never reaches the neighbours. In capture the ports
+work as in function, on the scan clocks, so a capture-mode run can carry real
+traffic. Each functional path then launches on one group's clock and captures
+on the next edge of the other group's clock, so its cycle-level behaviour is
+the same as in function.
+
+Entering and leaving test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test setup holds ``rst_n`` and ``apb_presetn`` low, with every clock
+stopped, while ``test_mode`` changes. After ``test_mode`` falls, both resets stay
+low until at least four rising edges of ``clk`` and four rising edges of
+``apb_pclk`` have occurred. The synchronous resets need clock edges to act, and
+a 10 ns APB clock could otherwise see no edge before a reset release that is
+timed on ``clk`` alone. So the block never starts from scan data, and no clock
+mux passes a runt pulse.
+
+Floorplan
+---------
+
+The tile is a 1:1.3 (width to height) rectangle at 58% utilization. Every port
+lies on its east edge, which faces the spine, with the lane input at the south
+end and the result toward the north. The analyzers sit in the south half
+beside the input stage, and the engine fills the north half between the
+closing register and the result stage, so the match-flag array fans out inside
+one part of the tile. Tile signals use M2 to M6. The tile grid is M1 and M2
+rails with M5 and M6 straps, and its supply pins are the M6 straps.
+
+The top is a two-column, four-row array of tiles with a vertical spine between
+the columns. West column tiles are placed R0 and east column tiles MY, so both
+pin edges face the spine. Lanes 0 to 3 are the west column from south to north
+and lanes 4 to 7 the east column. Tiles in a column are 8 to 10 um apart. A band
+along the south edge holds the lane port stages, the arbiter and output
+register, the counters, and the APB block at its west end.
+
+=====  ==================================================================
+edge   pins, in order
+=====  ==================================================================
+south  west to east: lanes 0 to 3, ``clk`` and ``rst_n``, the result stream,
+       lanes 4 to 7; each lane is ``fail_data`` bit 0 to 23, ``fail_valid``,
+       ``fail_ready`` (the test engine's pin order)
+west   APB, near the south corner
+north  ``test_mode``, ``scan_en``, scan clocks and scan data, at the spine
+=====  ==================================================================
+
+Top signals use M2 to M7, and M7 to M9 carry power. Supply bumps sit on a 50 um
+pitch over the whole block with VDD and VSS alternating in a checkerboard. Each
+bump feeds the M9 straps under its pad footprint.
+
+Sizes and margins
+-----------------
+
+**Analyzer.** 24 entries of row, column and valid (17 flops each), 12 match
+flags and four count bits per entry, the two 276-bit triangles, six pivot
+indices and the status come to about 1,380 flops, with 24 row and 24 column
+comparators and the decision logic.
+
+**Engine.** The closing register repeats the store without the counts (about
+1,280 flops). Each of the twenty units has a six-input OR per stored fail for
+its pivot lines and two completion stages, each a first-uncovered search over
+24 fails and a triangle select of up to 276 AND terms. Its coverage vectors
+and chosen fail indices are registered between the stages.
+
+**Tile.** ``REGIONS`` is chosen from 1 to 3 so that the tile's placed cells,
+repair buffers in and fill and taps out, come nearest 24,000. The first
+synthesis run records the cells of each unit, and the run table records the
+placed count.
+
+**Timing.** The coverage and completion step (flag fan-out, six-flag OR,
+first-uncovered search over 24, triangle select) is the longest path. It runs
+about 840 ps in RVT at SS, so logic is mapped to LVT at synthesis, flip-flops
+and clock buffers stay RVT, and SLVT is used only where LVT still misses (at
+most 32% of cells). Setup is closed at SS 0.63 V 100 C with 5% OCV and 25 ps
+uncertainty, hold at SS and FF with 8 ps.
+
+**Port budgets.** At the top, the fail lanes have 333 ps outside the block in
+and out, the result stream 417 ps, the APB port 4.5 ns in every mode, and
+every other port 2 ns in the test modes. Each tile port is registered at the
+tile edge and is driven from, or drives, a top register across at most about
+120 um of spine wiring, so each tile data port gets 333 ps (40% of the period)
+outside the tile, which leaves the top about 500 ps for clock-to-output, the
+spine wire and setup. Tile scan ports get 2 ns of the 5 ns shift period.
+
+**IR drop.** The limit is 3% per rail at 1.25 times each workload's power.
+Static drop scales with current, so at the measured power the limit is 2.4%,
+shared as 0.6% inside a tile (from its M6 pins to its cells) and 1.8% at the
+top (from the bumps to the tile pins and top cells). The functional workload
+has all eight lanes accepting a fail every cycle with six pivots stored, and
+the shift workload is random-fill shift. The checkerboard gives each rail one
+bump per 5,000 um2.
