@@ -6,6 +6,8 @@
     "rtl/bira_sync.v",
     "rtl/bira_skid_buffer.v",
     "rtl/bira_analyzer.v",
+    "rtl/bira_first_set.v",
+    "rtl/bira_line_cover.v",
     "rtl/bira_coverage_unit.v",
     "rtl/bira_engine.v",
     "rtl/bira_dispatch.v",
@@ -20,20 +22,58 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "apb_pclk", "period_ns": 10, "target_ns": 10},
-    {"port": "scan_clk0", "period_ns": 5, "target_ns": 5},
-    {"port": "scan_clk1", "period_ns": 5, "target_ns": 5},
-    {"port": "scan_clk2", "period_ns": 5, "target_ns": 5},
-    {"port": "scan_clk3", "period_ns": 5, "target_ns": 5}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": 5,
+      "target_ns": 5
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": 5,
+      "target_ns": 5
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": 5,
+      "target_ns": 5
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": 5,
+      "target_ns": 5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bira_tb",
-    "files": ["tb/bira_tb.sv"],
+    "files": [
+      "tb/bira_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,9 +93,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bira_model",
-  "macros": ["bira_tile"],
+  "macros": [
+    "bira_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bira_top/config.mk", "sdc": ["constraints/bira_top/func.sdc"]},
-  "goal": {"figure": "bench_fails_per_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bira_top/config.mk",
+    "sdc": [
+      "constraints/bira_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fails_per_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,6 +6,8 @@
     "rtl/bira_sync.v",
     "rtl/bira_skid_buffer.v",
     "rtl/bira_analyzer.v",
+    "rtl/bira_first_set.v",
+    "rtl/bira_line_cover.v",
     "rtl/bira_coverage_unit.v",
     "rtl/bira_engine.v",
     "rtl/bira_dispatch.v",
@@ -13,10 +15,22 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "scan_clk", "period_ns": 5, "target_ns": 5}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5,
+      "target_ns": 5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bira_tb",
     "files": [
@@ -31,7 +45,9 @@
     ],
     "instance": "dut.u_tile0",
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,7 +69,18 @@
   "model": "model/bira_model",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/bira_tile/config.mk", "sdc": ["constraints/bira_tile/func.sdc"]},
-  "goal": {"figure": "bench_fails_per_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bira_tile/config.mk",
+    "sdc": [
+      "constraints/bira_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fails_per_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
