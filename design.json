@@ -92,7 +92,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/bira_model",
+  "model": "model",
   "macros": [
     "bira_tile"
   ],

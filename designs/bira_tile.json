@@ -66,7 +66,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/bira_model",
+  "model": "model",
   "macros": [],
   "platform": "asap7",
   "flow": {

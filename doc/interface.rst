@@ -101,20 +101,20 @@ least one wait state. An APB-domain register answers in the cycle after the
 access phase begins. A core-domain register answers after the counter
 handshake, about two ``clk`` cycles and three ``apb_pclk`` cycles later.
 
-=============================  ======  ======  ======  ===========================================
-address                        name    access  domain  contents
-=============================  ======  ======  ======  ===========================================
-0x000                          ID      RO      APB     [31:16] 0xB12A, [15:8] revision 0x01,
-                                                       [7:4] 0, [3:0] ``REGIONS``
-0x004                          STATUS  RO      APB     [0] CORE_READY, the APB domain sees the
-                                                       core out of reset; other bits 0
-0x008                          CONTROL WO      core    [0] CLEAR: writing 1 with ``apb_pstrb[0]``
-                                                       set clears every counter; reads return 0
-0x100 + 0x10*i                 FAILS   RO      core    records accepted on lane ``i``
-0x104 + 0x10*i                 RESULTS RO      core    results of lane ``i`` taken at ``res_*``
-0x108 + 0x10*i                 UNREP   RO      core    of those, results with status 1, 2 or 3
-0x10C + 0x10*i                 SKIPS   RO      core    of those, results with status 4
-=============================  ======  ======  ======  ===========================================
+=================  =======  ======  ======  ===========================================
+address            name     access  domain  contents
+=================  =======  ======  ======  ===========================================
+0x000              ID       RO      APB     [31:16] 0xB12A, [15:8] revision 0x01,
+                                            [7:4] 0, [3:0] ``REGIONS``
+0x004              STATUS   RO      APB     [0] CORE_READY, the APB domain sees the
+                                            core out of reset; other bits 0
+0x008              CONTROL  WO      core    [0] CLEAR: writing 1 with ``apb_pstrb[0]``
+                                            set clears every counter; reads return 0
+0x100 + 0x10*i     FAILS    RO      core    records accepted on lane ``i``
+0x104 + 0x10*i     RESULTS  RO      core    results of lane ``i`` taken at ``res_*``
+0x108 + 0x10*i     UNREP    RO      core    of those, results with status 1, 2 or 3
+0x10C + 0x10*i     SKIPS    RO      core    of those, results with status 4
+=================  =======  ======  ======  ===========================================
 
 The counters are 32 bits and wrap. A result counts when it is taken at the
 output port, by ``res_lane`` and its status field.
@@ -127,11 +127,10 @@ access                                                 response
 =====================================================  ===============================
 an address not in the table                            ``apb_pslverr``, read data 0
 a write to ID, STATUS or a counter                     ``apb_pslverr``, no effect
-a read of CONTROL                                      OKAY, data 0
-a CONTROL write with ``apb_pstrb[0]`` low              OKAY, no effect, no handshake
-a core register access while the core is seen in reset ``apb_pslverr`` at once, read data 0
-a core register access waiting when the core reset     ``apb_pslverr``, read data 0
-is seen
+a read of CONTROL, also during a core reset            OKAY, data 0
+a CONTROL write without CLEAR (strobe or bit 0 low)    OKAY, no effect, no handshake
+a core register access while the core is in reset      ``apb_pslverr`` at once, read data 0
+a core register access waiting at a core reset         ``apb_pslverr``, read data 0
 =====================================================  ===============================
 
 Where requests meet
@@ -153,9 +152,10 @@ a record that opens a region while no analyzer is      the record waits, then op
 free and one is closed
 a region number reused right after its last fail       a new region, analyzed on its own
 a core reset while a counter read waits                ``apb_pslverr``, unless the acknowledge
-                                                       arrived first, then OKAY with the copy
-                                                       made for that read
+                                                       is seen at the same edge or earlier,
+                                                       then OKAY with the copy made for that
+                                                       read
 an access in the first APB cycles after an APB reset   held until edge 2, then served; a core
-                                                       register seen at edge 2 gets
+                                                       register first seen at edge 2 or 3 gets
                                                        ``apb_pslverr``
 =====================================================  ===========================================

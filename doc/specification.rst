@@ -291,14 +291,14 @@ lane order after the most recently granted lane (round robin). ``res_valid``,
 Clocks and resets
 -----------------
 
-============  ===========  ========  ========================================
-clock         source port  period    clocks
-============  ===========  ========  ========================================
-clk           clk          0.833 ns  core logic of every tile and the top
-apb_pclk      apb_pclk     10 ns     APB register port, asynchronous to clk
-scan_clk0..3  scan_clk0..3 5 ns      shift and capture of group 0 to 3
-scan_clk      scan_clk     5 ns      the tile's view of its group's clock
-============  ===========  ========  ========================================
+============  ============  ========  ========================================
+clock         source port   period    clocks
+============  ============  ========  ========================================
+clk           clk           0.833 ns  core logic of every tile and the top
+apb_pclk      apb_pclk      10 ns     APB register port, asynchronous to clk
+scan_clk0..3  scan_clk0..3  5 ns      shift and capture of group 0 to 3
+scan_clk      scan_clk      5 ns      the tile's view of its group's clock
+============  ============  ========  ========================================
 
 Every register has a synchronous reset or none. ``rst_n`` and ``apb_presetn``
 are asynchronous inputs and are synchronized in their own domains by two
@@ -343,30 +343,38 @@ clears its request synchronizer and its acknowledge toggle.
 
 After release (edge 0 samples ``apb_presetn`` high), edge 2 is the first edge
 at which an access phase is seen. An access whose access phase begins earlier
-is held with ``apb_pready`` low and served from edge 2. Until edge 3 the APB
-domain still treats the core as in reset, so a core-register read seen at edge
-2 ends with ``apb_pslverr``. ID and status reads are served normally.
+is held with ``apb_pready`` low and served from edge 2. The APB domain's
+synchronizer of the core's ready flag restarts from "not ready", so a
+core-register access first seen at edge 2 or 3 ends with ``apb_pslverr``, and
+one seen from edge 4 on is served. ID, STATUS and CONTROL reads are served
+normally.
 
 Counter reads across the clock domains
 --------------------------------------
 
 The counters live in the core domain. A read of a counter, or a write of the
 counter clear, makes the APB domain register the address and the operation and
-toggle its request. The core synchronizes the toggle with two flip-flops. In
-the cycle after it sees the change, it copies the addressed counter into a
-32-bit holding register (or clears every counter) and toggles its acknowledge.
-The APB domain synchronizes the acknowledge with two flip-flops and completes
-the access with ``apb_pready`` in the next cycle, with ``apb_prdata`` taken from
-the holding register. The address and operation registers stay unchanged while
-a request is open, and the holding register stays unchanged while the
-acknowledge is open, so both crossings are qualified by the synchronized
-toggles.
+toggle its request. The core synchronizes the toggle with two flip-flops and
+keeps the last value it has seen. In the cycle after it sees a change, it
+copies the addressed counter into a 32-bit holding register (or clears every
+counter) and toggles its acknowledge. The APB domain synchronizes the
+acknowledge with two flip-flops, keeps the last value it has seen, and
+completes the access in the cycle after it sees a change, with ``apb_prdata``
+taken from the holding register. The address and operation registers stay
+unchanged while a request is open, and the holding register stays unchanged
+while the acknowledge is open, so both crossings are qualified by the
+synchronized toggles. Both sides act on a change of a toggle and never on its
+value, so neither needs the other's toggle cleared after a reset.
+
+The core's last-seen request value follows the synchronizer through a core
+reset, so a request that arrives during the reset is dropped and never served
+late. A clear is therefore never repeated after a core reset.
 
 The APB domain also synchronizes the core's ready flag. While it sees the core
-not ready, it returns its request toggle to the acknowledge value, ends a
-waiting access with ``apb_pslverr`` and answers every new core-register access
-with ``apb_pslverr``. A waiting access whose acknowledge arrives before the
-core reset is seen completes normally with the copy that was made for it.
+not ready, it ends a waiting access with ``apb_pslverr`` and answers every new
+core-register access with ``apb_pslverr``. A waiting access whose acknowledge
+change is seen at the same edge as the core reset, or earlier, completes
+normally with the copy that was made for it.
 
 Test modes
 ----------
