@@ -1,0 +1,317 @@
+"""Write the testbench cases: lane stimulus, expected results and counters."""
+
+import argparse
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+from .analyzer import NOT_ANALYZED, PIVOT_OVERFLOW, REPAIRED, STORE_OVERFLOW, UNREPAIRABLE, analyze
+from .hexfile import END_OF_RECORDS, END_OF_RESULTS, format_words
+from .lane import run_lane
+from .stimulus import (
+    Stream,
+    mixed_traffic,
+    region_with_status,
+    repairable_region,
+    six_pivot_region,
+)
+
+LANES = 8
+REPOSITORY = Path(__file__).resolve().parent.parent
+
+
+# sustained workload
+def workload(lane, rng, regions):
+    stream = Stream()
+    region = 16 * lane
+    while len(stream) < 3000:
+        stream.send_region(region % 128, six_pivot_region(rng, rng.randint(10, 16)))
+        region += 1
+    return stream
+
+
+# isolated regions for latency
+LATENCY_START = 40
+LATENCY_ROUND = 240
+LATENCY_STAGGER = 30
+
+
+def latency(lane, rng, regions):
+    # Each region's last fail is timed to a fixed slot, so results of different lanes
+    # are 30 cycles apart and a lane's regions 240 cycles apart.
+    statuses = [REPAIRED] * 4 + [UNREPAIRABLE] * 2 + [PIVOT_OVERFLOW, STORE_OVERFLOW]
+    rng.shuffle(statuses)
+    lengths = iter([1, 12, rng.randint(2, 11), rng.randint(2, 11)])
+
+    stream = Stream()
+    previous = -1
+    for index, status in enumerate(statuses):
+        if status == REPAIRED:
+            length = next(lengths)
+            fails = region_with_status(rng, status, length, length)
+        elif status == STORE_OVERFLOW:
+            fails = region_with_status(rng, status)
+        else:
+            fails = region_with_status(rng, status, high=12)
+        closing = LATENCY_START + index * LATENCY_ROUND + lane * LATENCY_STAGGER
+        opening = closing - len(fails) + 1
+        stream.send_region(16 * lane + index, fails, opening - previous - 1)
+        previous = closing
+    return stream
+
+
+# review streams and allocation corners
+def review_streams(stream, numbers, rows=range(6), columns=range(6), idle=0):
+    # A two-fail region on one column, a one-fail region, and six diagonal pivots
+    # followed by a fail that only unit 1 covers.
+    first, second, third = numbers
+    stream.send(first, 5, 3, idle=idle)
+    stream.send(first, 9, 3, last=True)
+    stream.send(second, 7, 9, last=True, idle=idle)
+    for slot in range(6):
+        stream.send(third, rows[slot], columns[slot], idle=idle if slot == 0 else 0)
+    stream.send(third, rows[3], columns[0], last=True)
+
+
+def close_then_open(stream, rng, regions, numbers):
+    # Every analyzer holds an open region, the newest closes, and a new region
+    # opens with its first fail in the next cycle.
+    held = numbers[:regions]
+    newcomer = numbers[regions]
+    contents = {number: repairable_region(rng, 4) for number in numbers[: regions + 1]}
+    for number in held:
+        stream.send(number, *contents[number].pop(0))
+    for number in held:
+        stream.send(number, *contents[number].pop(0))
+    stream.send(held[-1], *contents[held[-1]].pop(0), last=True)
+    for fail in contents[newcomer][:-1]:
+        stream.send(newcomer, *fail)
+    stream.send(newcomer, *contents[newcomer][-1], last=True)
+    for number in held[:-1]:
+        stream.send(number, *contents[number].pop(0), last=True)
+
+
+def reuse(stream, rng, number):
+    stream.send_region(number, repairable_region(rng, 3))
+    stream.send_region(number, repairable_region(rng, 4))
+    for _ in range(3):
+        stream.send_region(number, repairable_region(rng, 1))
+    stream.send_region(number, region_with_status(rng, UNREPAIRABLE, 10, 12))
+    stream.send_region(number, repairable_region(rng, 2))
+
+
+def skipped_single(stream, rng, regions, numbers):
+    # A one-fail region arrives while every analyzer is busy, so it is reported as
+    # skipped at once and its number is free again afterwards.
+    held = numbers[:regions]
+    single = numbers[regions]
+    for number in held:
+        stream.send(number, *repairable_region(rng, 1)[0])
+    stream.send(single, 11, 22, last=True)
+    for number in held:
+        stream.send(number, *repairable_region(rng, 1)[0], last=True)
+    stream.send(single, 33, 44, last=True)
+
+
+def interleaved_review(stream, rng, regions, numbers):
+    # The review streams run while other regions stay open on the spare analyzers.
+    others = numbers[3 : 3 + regions - 1]
+    for number in others:
+        stream.send(number, *repairable_region(rng, 1)[0])
+    review_streams(stream, numbers[:3])
+    for number in others:
+        stream.send(number, *repairable_region(rng, 1)[0], last=True)
+
+
+def directed(lane, rng, regions):
+    stream = Stream()
+    if lane in (0, 7):
+        review_streams(stream, (0x11, 0x22, 0x33))
+    if lane == 1:
+        review_streams(stream, (0x40, 0x41, 0x42), [100 + 37 * slot for slot in range(6)], [5 + 9 * slot for slot in range(6)], 7)
+    if lane in (2, 7):
+        close_then_open(stream, rng, regions, [0x50, 0x51, 0x52, 0x53])
+        close_then_open(stream, rng, regions, [0x53, 0x52, 0x51, 0x50])
+    if lane in (3, 7):
+        reuse(stream, rng, 0x09)
+        reuse(stream, rng, 0x00)
+    if lane == 4:
+        interleaved_review(stream, rng, regions, [0x60, 0x61, 0x62, 0x63, 0x64])
+    if lane in (5, 7):
+        skipped_single(stream, rng, regions, [0x70, 0x71, 0x72, 0x73])
+    if lane == 6:
+        close_then_open(stream, rng, regions, [0x7F, 0x00, 0x01, 0x02])
+        review_streams(stream, (0x7F, 0x00, 0x01))
+        skipped_single(stream, rng, regions, [0x7F, 0x00, 0x01, 0x02])
+    return stream
+
+
+# back-to-back one-fail regions
+def onefail(lane, rng, regions):
+    stream = Stream()
+    for _ in range(200):
+        stream.send(rng.randrange(128), rng.randrange(1024), rng.randrange(64), last=True)
+    return stream
+
+
+# two open regions taking turns
+def interleave(lane, rng, regions):
+    stream = Stream()
+    slots = [None, None]
+    sent = 0
+    while sent < 1000 or any(slots):
+        for slot in range(2):
+            if not slots[slot] and sent < 1000:
+                in_use = {number for number, _ in filter(None, slots)}
+                number = rng.choice([number for number in range(128) if number not in in_use])
+                status = rng.choice((REPAIRED, REPAIRED, UNREPAIRABLE, PIVOT_OVERFLOW))
+                slots[slot] = (number, region_with_status(rng, status, 8, 20))
+                sent += len(slots[slot][1])
+            if slots[slot]:
+                number, fails = slots[slot]
+                stream.send(number, *fails.pop(0), last=not fails)
+                if not fails:
+                    slots[slot] = None
+    return stream
+
+
+# skipped regions
+def skip(lane, rng, regions):
+    stream = Stream()
+
+    # one more region than analyzers, taking turns
+    slots = [None] * (regions + 1)
+    sent = 0
+    while sent < 300 or any(slots):
+        for slot in range(len(slots)):
+            if not slots[slot] and sent < 300:
+                in_use = {number for number, _ in filter(None, slots)}
+                number = rng.choice([number for number in range(128) if number not in in_use])
+                slots[slot] = (number, region_with_status(rng, REPAIRED, 4, 12))
+                sent += len(slots[slot][1])
+            if slots[slot]:
+                number, fails = slots[slot]
+                stream.send(number, *fails.pop(0), last=not fails)
+                if not fails:
+                    slots[slot] = None
+
+    # ten regions skipped at once, closed, then used again
+    for _ in range(2):
+        numbers = rng.sample(range(128), regions + 10)
+        held = {number: region_with_status(rng, rng.choice((REPAIRED, UNREPAIRABLE)), 10, 14) for number in numbers[:regions]}
+        burst = {number: repairable_region(rng, rng.randint(2, 5)) for number in numbers[regions:]}
+        for number, fails in held.items():
+            stream.send(number, *fails.pop(0))
+        for number, fails in burst.items():
+            stream.send(number, *fails.pop(0), last=not fails)
+        pending = [number for number, fails in burst.items() for _ in fails[:-1]]
+        rng.shuffle(pending)
+        for number in pending:
+            stream.send(number, *burst[number].pop(0))
+        for number in rng.sample(list(burst), len(burst)):
+            if burst[number]:
+                stream.send(number, *burst[number].pop(0), last=True)
+        for number, fails in held.items():
+            stream.send_region(number, fails)
+        for number in burst:
+            stream.send_region(number, region_with_status(rng, rng.choice((REPAIRED, UNREPAIRABLE)), 1, 12))
+    return stream
+
+
+# random traffic
+def random_traffic(count):
+    def case(lane, rng, regions):
+        return mixed_traffic(rng, Stream(), count, regions)
+
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "latency": latency,
+    "directed": directed,
+    "onefail": onefail,
+    "interleave": interleave,
+    "skip": skip,
+    "random": random_traffic(1500),
+    "capture": random_traffic(150),
+    "short": random_traffic(40),
+}
+
+
+def build(name, regions):
+    """Streams, results and counters of every lane of one case."""
+    lanes = []
+    for lane in range(LANES):
+        rng = random.Random(f"{name}/{lane}")
+        stream = CASES[name](lane, rng, regions)
+        assert not stream.open_regions(), f"{name} lane {lane} leaves regions open"
+        results, counts = run_lane(stream.records(), regions)
+        lanes.append((stream, results, counts))
+    return lanes
+
+
+def case_files(name, lanes, regions):
+    generated = f"generated by model/gen_cases.py --regions {regions}"
+    files = {}
+    counters = []
+    for lane, (stream, results, counts) in enumerate(lanes):
+        files[f"lane{lane}_in.hex"] = format_words(
+            [generated, f"case {name}, lane {lane}: idle cycles [31:24], fail record [23:0]"],
+            stream.words(), 8, END_OF_RECORDS)
+        files[f"lane{lane}_out.hex"] = format_words(
+            [generated, f"case {name}, lane {lane}: expected results in order"],
+            [result.word() for result in results], 16, END_OF_RESULTS)
+        counters += counts
+    files["counts.hex"] = format_words(
+        [generated, f"case {name}: fails, regions, unrepairable, skipped for lanes 0 to 7"], counters, 8)
+    return files
+
+
+def all_files(regions):
+    files = {"regions.hex": format_words([f"generated by model/gen_cases.py --regions {regions}"], [regions], 8)}
+    summary = {}
+    for name in CASES:
+        lanes = build(name, regions)
+        for file_name, text in case_files(name, lanes, regions).items():
+            files[f"{name}/{file_name}"] = text
+        summary[name] = lanes
+    return files, summary
+
+
+def report(summary):
+    print(f"{'case':<11} {'records':>8} {'results':>8}   status 0/1/2/3/4")
+    for name, lanes in summary.items():
+        statuses = Counter(result.status for _, results, _ in lanes for result in results)
+        records = sum(len(stream) for stream, _, _ in lanes)
+        results = sum(len(results) for _, results, _ in lanes)
+        mix = "/".join(str(statuses[status]) for status in range(5))
+        print(f"{name:<11} {records:>8} {results:>8}   {mix}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.gen_cases", description=__doc__)
+    parser.add_argument("--regions", type=int, default=2, choices=(1, 2, 3), help="analyzers per tile")
+    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases", help="case folder")
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
+    options = parser.parse_args(argv)
+
+    files, summary = all_files(options.regions)
+    if options.check:
+        stale = [name for name, text in files.items()
+                 if not (options.out / name).is_file() or (options.out / name).read_text() != text]
+        for name in stale:
+            print(f"out of date: {options.out / name}")
+        return 1 if stale else 0
+
+    for name, text in files.items():
+        path = options.out / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+    report(summary)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
