@@ -1,0 +1,229 @@
+// Fail store of one open region
+//
+// The analyzer keeps up to 24 fails of its region with their pivot match flags,
+// the upper triangles of the fail-to-fail row and column match matrices, and a
+// per-entry count of the fails on each line. Each record is compared against
+// every stored fail and pivot in the cycle it sits at the tile input, and the
+// drop, pivot and status decision is written at the next edge when the dispatch
+// selects this analyzer. The clear input empties the store at the edge the
+// engine copies its image, and every field of a missing entry or pivot then
+// reads zero.
+module bira_analyzer (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+  input  wire [9:0]    fail_row,
+  input  wire [5:0]    fail_col,
+  input  wire          target,
+  input  wire          select,
+  input  wire          clear,
+  output wire [1348:0] image
+);
+
+  // store contents, flattened from the entry and pivot groups
+  wire [23:0]  entry_valid;
+  wire [239:0] entry_rows;
+  wire [143:0] entry_cols;
+  wire [143:0] row_flags;
+  wire [143:0] col_flags;
+  wire [23:0]  row_count_low;
+  wire [23:0]  row_count_high;
+  wire [23:0]  col_count_low;
+  wire [23:0]  col_count_high;
+  wire [275:0] row_pairs;
+  wire [275:0] col_pairs;
+  wire [5:0]   pivot_valid;
+  wire [59:0]  pivot_rows;
+  wire [35:0]  pivot_cols;
+  reg  [1:0]   status;
+
+  // A clear or reset opens every gate and writes zeros through the normal write
+  // paths, so the data flops need no reset of their own.
+  wire wipe = clear | ~rst_n;
+
+  // comparators
+  wire [23:0] row_match;
+  wire [23:0] col_match;
+  wire [5:0]  pivot_row_match;
+  wire [5:0]  pivot_col_match;
+
+  genvar index;
+  generate
+    for (index = 0; index < 24; index = index + 1) begin : g_compare
+      assign row_match[index] = entry_valid[index] & (entry_rows[10*index +: 10] == fail_row);
+      assign col_match[index] = entry_valid[index] & (entry_cols[6*index +: 6] == fail_col);
+    end
+    for (index = 0; index < 6; index = index + 1) begin : g_pivot_compare
+      assign pivot_row_match[index] = pivot_valid[index] & (pivot_rows[10*index +: 10] == fail_row);
+      assign pivot_col_match[index] = pivot_valid[index] & (pivot_cols[6*index +: 6] == fail_col);
+    end
+  endgenerate
+
+  // drop, pivot and status decision
+  wire duplicate = |(row_match & col_match);
+  wire row_full = |(row_match & row_count_low & row_count_high);
+  wire col_full = |(col_match & col_count_low & col_count_high);
+  wire pivot_free = ~|pivot_row_match & ~|pivot_col_match;
+  wire accepted = (status == 2'd0) & ~duplicate & ~row_full & ~col_full;
+  wire too_many_pivots = pivot_free & pivot_valid[5];
+  wire pivot_overflow = accepted & too_many_pivots;
+  wire store_overflow = accepted & ~too_many_pivots & entry_valid[23];
+  wire store = accepted & ~too_many_pivots & ~entry_valid[23];
+
+  // Clock gates open on the target and the comparators alone. The decision and
+  // the exact select reach only data inputs, because the gate enable setup
+  // leaves no room for the whole decision. A record that is not stored writes
+  // zeros into the next entry, which stays invalid.
+  wire write = select & store;
+  wire write_pivot = write & pivot_free;
+  wire [23:0] next_entry = {entry_valid[22:0], 1'b1} & ~entry_valid;
+  wire [5:0]  next_pivot = {pivot_valid[4:0], 1'b1} & ~pivot_valid;
+
+  // Write data is zero unless the record is stored. The dispatch never selects
+  // an analyzer that is being cleared or reset, so a wipe writes zeros too.
+  wire [9:0]  row_data = fail_row & {10{write}};
+  wire [5:0]  col_data = fail_col & {6{write}};
+  wire [23:0] row_pair_data = row_match & {24{write}};
+  wire [23:0] col_pair_data = col_match & {24{write}};
+  wire [5:0]  new_row_flags = pivot_row_match | ({6{pivot_free}} & next_pivot);
+  wire [5:0]  new_col_flags = pivot_col_match | ({6{pivot_free}} & next_pivot);
+  wire [5:0]  flag_column = {6{wipe}} | ({6{write_pivot}} & next_pivot);
+
+  // line counts of a new entry (count minus one, all matching entries agree)
+  wire       row_seen = |row_match;
+  wire       col_seen = |col_match;
+  wire [1:0] row_before = {|(row_match & row_count_high), |(row_match & row_count_low)};
+  wire [1:0] col_before = {|(col_match & col_count_high), |(col_match & col_count_low)};
+  wire [1:0] new_row_count = row_seen ? row_before + 2'd1 : 2'd0;
+  wire [1:0] new_col_count = col_seen ? col_before + 2'd1 : 2'd0;
+
+  // entries
+  generate
+    for (index = 0; index < 24; index = index + 1) begin : g_entry
+      wire write_entry = write & next_entry[index];
+      wire data_clk;
+      wire flag_clk;
+      reg       valid;
+      reg [9:0] row;
+      reg [5:0] col;
+      reg [5:0] row_flag;
+      reg [5:0] col_flag;
+      reg [1:0] row_count;
+      reg [1:0] col_count;
+
+      bira_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (wipe | (target & next_entry[index])),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      bira_clock_gate u_flag_gate (
+        .clk         (clk),
+        .enable      (wipe | (target & (next_entry[index] | row_match[index] | col_match[index] | (pivot_free & entry_valid[index])))),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+      );
+
+      always @(posedge data_clk) begin
+        valid <= write;
+        row <= row_data;
+        col <= col_data;
+      end
+
+      // own row of flags on a write, one column on a new pivot
+      always @(posedge flag_clk) begin
+        row_flag <= write_entry ? new_row_flags : ((flag_column & {6{row_pair_data[index]}}) | (~flag_column & row_flag));
+        col_flag <= write_entry ? new_col_flags : ((flag_column & {6{col_pair_data[index]}}) | (~flag_column & col_flag));
+        row_count <= write_entry ? new_row_count : row_count + {1'b0, row_pair_data[index]};
+        col_count <= write_entry ? new_col_count : col_count + {1'b0, col_pair_data[index]};
+      end
+
+      assign entry_valid[index] = valid;
+      assign entry_rows[10*index +: 10] = row;
+      assign entry_cols[6*index +: 6] = col;
+      assign row_flags[6*index +: 6] = row_flag;
+      assign col_flags[6*index +: 6] = col_flag;
+      assign row_count_low[index] = row_count[0];
+      assign row_count_high[index] = row_count[1];
+      assign col_count_low[index] = col_count[0];
+      assign col_count_high[index] = col_count[1];
+
+      // triangle column of this entry, written with it
+      if (index > 0) begin : g_pairs
+        reg [index-1:0] row_pair;
+        reg [index-1:0] col_pair;
+
+        always @(posedge data_clk) begin
+          row_pair <= row_pair_data[index-1:0];
+          col_pair <= col_pair_data[index-1:0];
+        end
+
+        assign row_pairs[index*(index-1)/2 +: index] = row_pair;
+        assign col_pairs[index*(index-1)/2 +: index] = col_pair;
+      end
+    end
+  endgenerate
+
+  // pivots
+  generate
+    for (index = 0; index < 6; index = index + 1) begin : g_pivot
+      wire pivot_clk;
+      reg       valid;
+      reg [9:0] row;
+      reg [5:0] col;
+
+      bira_clock_gate u_pivot_gate (
+        .clk         (clk),
+        .enable      (wipe | (target & pivot_free & next_pivot[index])),
+        .test_enable (scan_en),
+        .gated_clk   (pivot_clk)
+      );
+
+      always @(posedge pivot_clk) begin
+        valid <= write;
+        row <= row_data;
+        col <= col_data;
+      end
+
+      assign pivot_valid[index] = valid;
+      assign pivot_rows[10*index +: 10] = row;
+      assign pivot_cols[6*index +: 6] = col;
+    end
+  endgenerate
+
+  // status
+  wire status_clk;
+
+  bira_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (wipe | target),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always @(posedge status_clk) begin
+    status <= (status | ({store_overflow, pivot_overflow} & {2{select}})) & {2{~wipe}};
+  end
+
+  // pivot count from the thermometer of valid pivots
+  wire [2:0] pivot_count;
+
+  assign pivot_count[2] = pivot_valid[3];
+  assign pivot_count[1] = (pivot_valid[1] & ~pivot_valid[3]) | pivot_valid[5];
+  assign pivot_count[0] = (pivot_valid[0] & ~pivot_valid[1]) | (pivot_valid[2] & ~pivot_valid[3]) | (pivot_valid[4] & ~pivot_valid[5]);
+
+  // image for the closing register
+  assign image[23:0] = entry_valid;
+  assign image[263:24] = entry_rows;
+  assign image[407:264] = entry_cols;
+  assign image[551:408] = row_flags;
+  assign image[695:552] = col_flags;
+  assign image[971:696] = row_pairs;
+  assign image[1247:972] = col_pairs;
+  assign image[1250:1248] = pivot_count;
+  assign image[1310:1251] = pivot_rows;
+  assign image[1346:1311] = pivot_cols;
+  assign image[1348:1347] = status;
+
+endmodule

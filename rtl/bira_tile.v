@@ -1,0 +1,151 @@
+// Lane tile: input stage, analyzers, dispatch, engine and result stage
+//
+// Records enter through a two-entry input stage, and the dispatch hands each one
+// to an analyzer or skips its region while the analyzers decide in parallel what
+// to store. Closed regions queue for the shared engine, whose results leave
+// through a two-entry result stage. Both data ports are registered at the tile
+// edge and held closed while scan_en is high.
+module bira_tile #(
+  parameter REGIONS = 2
+) (
+  input  wire        clk,
+  input  wire        scan_clk,
+  input  wire        rst_n,
+  input  wire        test_mode,
+  input  wire        scan_en,
+  input  wire        fail_valid,
+  input  wire [23:0] fail_data,
+  output wire        fail_ready,
+  output wire        res_valid,
+  output wire [63:0] res_data,
+  input  wire        res_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output wire [1:0]  scan_out
+);
+
+  // scan chains are stitched in the flow
+  assign scan_out = 2'b00;
+
+  // tile clock
+  wire core_clk;
+
+  bira_clock_mux u_clock_mux (
+    .functional_clk (clk),
+    .test_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .clk_out        (core_clk)
+  );
+
+  // input stage
+  wire        input_ready;
+  wire        record_valid;
+  wire        record_ready;
+  wire [23:0] record;
+
+  bira_skid_buffer #(
+    .WIDTH (24)
+  ) u_input_stage (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (fail_valid & ~scan_en),
+    .in_ready  (input_ready),
+    .in_data   (fail_data),
+    .out_valid (record_valid),
+    .out_ready (record_ready),
+    .out_data  (record)
+  );
+
+  assign fail_ready = input_ready & ~scan_en;
+
+  // region control
+  wire [REGIONS-1:0]      target;
+  wire [REGIONS-1:0]      select;
+  wire [REGIONS-1:0]      clear;
+  wire [REGIONS*1349-1:0] images;
+  wire                    load_valid;
+  wire                    load_ready;
+  wire                    load_skip;
+  wire [6:0]              load_region;
+  wire [1348:0]           load_image;
+
+  bira_dispatch #(
+    .REGIONS (REGIONS)
+  ) u_dispatch (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .record_valid  (record_valid),
+    .record_ready  (record_ready),
+    .record_last   (record[23]),
+    .record_region (record[22:16]),
+    .target        (target),
+    .select        (select),
+    .clear         (clear),
+    .images        (images),
+    .load_valid    (load_valid),
+    .load_ready    (load_ready),
+    .load_skip     (load_skip),
+    .load_region   (load_region),
+    .load_image    (load_image)
+  );
+
+  // analyzers
+  genvar index;
+  generate
+    for (index = 0; index < REGIONS; index = index + 1) begin : g_analyzer
+      bira_analyzer u_analyzer (
+        .clk      (core_clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .fail_row (record[15:6]),
+        .fail_col (record[5:0]),
+        .target   (target[index]),
+        .select   (select[index]),
+        .clear    (clear[index]),
+        .image    (images[1349*index +: 1349])
+      );
+    end
+  endgenerate
+
+  // engine
+  wire        result_valid;
+  wire        result_ready;
+  wire [63:0] result;
+
+  bira_engine u_engine (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .load_valid   (load_valid),
+    .load_ready   (load_ready),
+    .load_skip    (load_skip),
+    .load_region  (load_region),
+    .load_image   (load_image),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result       (result)
+  );
+
+  // result stage
+  wire result_out_valid;
+
+  bira_skid_buffer #(
+    .WIDTH (64)
+  ) u_result_stage (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (result_valid),
+    .in_ready  (result_ready),
+    .in_data   (result),
+    .out_valid (result_out_valid),
+    .out_ready (res_ready & ~scan_en),
+    .out_data  (res_data)
+  );
+
+  assign res_valid = result_out_valid & ~scan_en;
+
+endmodule
