@@ -187,10 +187,11 @@ module bira_dispatch #(
   assign queue_full = (count == FULL);
   assign load_valid = (count != 3'd0);
 
-  // image of the head analyzer
+  // Image of the head analyzer. The engine ignores the image of a skipped
+  // region, so a single analyzer needs no select.
   always @(*) begin
-    load_image = 1349'd0;
-    for (analyzer = 0; analyzer < REGIONS; analyzer = analyzer + 1) begin
+    load_image = images[1348:0] & {1349{head_analyzer[0] | (REGIONS == 1)}};
+    for (analyzer = 1; analyzer < REGIONS; analyzer = analyzer + 1) begin
       load_image = load_image | (images[1349*analyzer +: 1349] & {1349{head_analyzer[analyzer]}});
     end
   end
