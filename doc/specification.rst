@@ -465,10 +465,14 @@ its pivot lines and two completion stages, each a first-uncovered search over
 24 fails and a triangle select of up to 276 AND terms. Its coverage vectors
 and chosen fail indices are registered between the stages.
 
-**Tile.** ``REGIONS`` is chosen from 1 to 3 so that the tile's placed cells,
-repair buffers in and fill and taps out, come nearest 24,000. The first
-synthesis run records the cells of each unit, and the run table records the
-placed count.
+**Tile.** The first synthesis counted 6,030 cells for each analyzer, 19,723
+for the engine and 3,058 for the stages and dispatch, so a tile at
+``REGIONS = 2`` is about 35,000 cells before placement. ``REGIONS = 1`` comes
+nearer the planned 24,000 cells, but with one analyzer the first record of
+every region waits a cycle for the engine's copy, and the functional workload
+then runs at 8.92 records/ns against the 9.6 required. ``REGIONS = 2`` is the
+smallest value that keeps the full rate, so it is the design's value. The run
+record "Choosing REGIONS" has the figures.
 
 **Timing.** The coverage and completion step (flag fan-out, six-flag OR,
 first-uncovered search over 24, triangle select) is the longest path. It runs
