@@ -272,8 +272,12 @@ A lane accepts one record per cycle while its tile is not stalled, which is
   the close queue fills, and the two cases above follow.
 
 Because the engine takes a region every three cycles, a lane runs at the full
-rate while its regions have three or more records each, whatever their
-interleaving, as long as results drain. A stream of single-record regions runs
+rate while its regions have three or more records each and results drain, as
+long as no two of its regions end on neighbouring records. When two open
+regions end on neighbouring records (at edges ``t`` and ``t + 1``), the engine
+copies the first at ``t + 1`` and the second only at ``t + 4``. If the next two
+records both open new regions, the first takes the analyzer freed at ``t + 1``
+and the second waits for the copy at ``t + 4``, a stall of two cycles. A stream of single-record regions runs
 at one record every three cycles. The output port carries one result a cycle
 for all eight lanes, so the block runs at the full rate of every lane only
 while the lanes' regions average eight records or more. The functional
@@ -283,9 +287,13 @@ Result arbitration
 ------------------
 
 Each tile's results enter its own two-entry buffer in the top. The arbiter
-moves one result a cycle into the output register when the register is empty
-or being read. When several buffers hold results, it takes the first one in
-lane order after the most recently granted lane (round robin). ``res_valid``,
+moves one result a cycle into the output stage, which, like every other stage,
+holds two entries behind a registered ready, so ``res_ready`` reaches only that
+stage. The arbiter grants whenever the output stage has room. When several
+buffers hold results at a grant, it takes the first one in lane order after the
+most recently granted lane (round robin). While ``res_ready`` is low, the output
+stage holds the result on the port and the next one granted, so the result that
+follows a held one was chosen when the held one first appeared. ``res_valid``,
 ``res_data`` and ``res_lane`` stay stable until ``res_ready`` is seen high.
 
 Clocks and resets

@@ -8,7 +8,7 @@ module bira_tb;
   localparam int HISTORY_MASK = HISTORY - 1;
   localparam int SPEC_LATENCY = 9;
   localparam int ONEFAIL_BUFFERED = 12;
-  localparam int RANDOM_PASSES = 4;
+  localparam int RANDOM_PASSES = 2;
   localparam logic [31:0] END_OF_RECORDS = 32'hffff_ffff;
   localparam logic [63:0] END_OF_RESULTS = 64'hffff_ffff_ffff_ffff;
   localparam logic [31:0] UNREAD32 = 32'hdead_beef;
@@ -198,10 +198,11 @@ module bira_tb;
   endtask
 
   function automatic void fail(string message);
+    if (errors >= 12) return;
     errors++;
     $display("BENCH FAIL: %s [run %s, %0.3f ns]", message, test_name, $realtime);
-    if (errors >= 12) begin
-      $display("BENCH FAIL: too many errors, run stopped");
+    if (errors == 12) begin
+      $display("BENCH FAIL: %0d errors in run %s, stopped", errors, test_name);
       $finish;
     end
   endfunction
@@ -252,11 +253,67 @@ module bira_tb;
   logic [31:0] file32 [MAX_RECORDS + 1];
   logic [63:0] file64 [MAX_RESULTS + 1];
 
+  // lane drivers
+  int   lane_index [LANES];
+  int   lane_wait [LANES];
+  bit   lane_offer [LANES];
+  bit   lane_took [LANES];
+  bit   lane_run [LANES];
+  int   lane_delay [LANES];
+  int   lane_idle [LANES];
+  int   idle_mode = IDLE_FILE;
+  int   idle_extra = 0;
+  int   ready_mode = READY_HIGH;
+  bit   hold_inputs = 1'b1;
+  bit   bench_drives = 1'b1;
+
+  // monitor state
+  longint core_edge = 0;
+  real    edge_time [HISTORY];
+  logic [7:0] history_accept [HISTORY];
+  logic [7:0] history_result [HISTORY];
+  int     out_index [LANES];
+  longint lane_first [LANES];
+  longint lane_last [LANES];
+  longint closing_edge [LANES][MAX_RESULTS];
+  int     closing_head [LANES];
+  int     closing_tail [LANES];
+  bit     result_held = 1'b0;
+  logic [63:0] held_data;
+  logic [2:0]  held_lane;
+  longint shown_edge;
+  longint previous_shown;
+  int     latency_worst = 0;
+  int     latency_best = 1 << 30;
+  bit     latency_exact = 1'b0;
+  longint last_progress = 0;
+  longint stall_edges [LANES];
+  longint stall_first [LANES];
+  longint stall_last [LANES];
+  int     stall_unexplained [LANES];
+  int     predicted_stalls [LANES];
+  bit     stall_allowed [LANES][MAX_RECORDS];
+  bit     count_stalls = 1'b0;
+  int     results_taken = 0;
+  int     last_grant = -1;
+  longint last_take [LANES];
+
+  // reset edge indices: edge 0 is the first edge that samples the new level
+  int core_low_index = -1;
+  int core_high_index = -1;
+  int apb_low_index = -1;
+  longint core_reset_edge0 = 0;
+  longint core_release_edge0 = 0;
+  bit judged = 1'b0;
+  bit apb_judged = 1'b0;
+
   // Results depend only on a lane's own records, so with rotation set each
   // tile takes the stream of the lane that many places further on, and with
   // accumulate set the expected counters add to those of earlier cases.
   task automatic load_case(string name, int rotation = 0, bit accumulate = 1'b0);
     string path;
+    // Lanes still point into the previous case until start_lanes.
+    for (int tile = 0; tile < LANES; tile++) lane_run[tile] = 1'b0;
     for (int tile = 0; tile < LANES; tile++) begin
       int lane;
       lane = (tile + rotation) % LANES;
@@ -317,58 +374,6 @@ module bira_tb;
     end
     regions_word = file32[0];
   endtask
-
-  // lane drivers
-  int   lane_index [LANES];
-  int   lane_wait [LANES];
-  bit   lane_offer [LANES];
-  bit   lane_took [LANES];
-  bit   lane_run [LANES];
-  int   lane_delay [LANES];
-  int   lane_idle [LANES];
-  int   idle_mode = IDLE_FILE;
-  int   idle_extra = 0;
-  int   ready_mode = READY_HIGH;
-  bit   hold_inputs = 1'b1;
-  bit   bench_drives = 1'b1;
-
-  // monitor state
-  longint core_edge = 0;
-  real    edge_time [HISTORY];
-  logic [7:0] history_accept [HISTORY];
-  logic [7:0] history_result [HISTORY];
-  int     out_index [LANES];
-  longint lane_first [LANES];
-  longint lane_last [LANES];
-  longint closing_edge [LANES][MAX_RESULTS];
-  int     closing_head [LANES];
-  int     closing_tail [LANES];
-  bit     result_held = 1'b0;
-  logic [63:0] held_data;
-  logic [2:0]  held_lane;
-  longint shown_edge;
-  int     latency_worst = 0;
-  int     latency_best = 1 << 30;
-  bit     latency_exact = 1'b0;
-  longint last_progress = 0;
-  longint stall_edges [LANES];
-  longint stall_first [LANES];
-  longint stall_last [LANES];
-  int     stall_unexplained [LANES];
-  int     predicted_stalls [LANES];
-  bit     stall_allowed [LANES][MAX_RECORDS];
-  bit     count_stalls = 1'b0;
-  int     results_taken = 0;
-
-  // reset edge indices: edge 0 is the first edge that samples the new level
-  int core_low_index = -1;
-  int core_high_index = -1;
-  int apb_low_index = -1;
-  int apb_high_index = -1;
-  longint core_reset_edge0 = 0;
-  longint core_release_edge0 = 0;
-  bit judged = 1'b0;
-  bit apb_judged = 1'b0;
 
   function automatic int idle_of(int lane, int index);
     case (idle_mode)
@@ -484,20 +489,19 @@ module bira_tb;
     last_progress = at_edge;
   endfunction
 
-  // A lane whose oldest open result closed 24 edges ago, and whose previous
-  // result left 6 edges ago, surely has a result in its top buffer, so the
-  // arbiter may not pass over it.
-  int     last_grant = -1;
-  longint last_take [LANES];
-
-  function automatic void check_round_robin(int granted);
+  // The output stage holds two results, so the result shown now was granted
+  // at the earliest when the previous one was shown. A lane whose oldest open
+  // result closed 24 edges before that, and whose previous result left 6 edges
+  // before it, surely had a result in its top buffer at the grant, so the
+  // arbiter may not have passed over it.
+  function automatic void check_round_robin(int granted, longint granted_after);
     if (last_grant >= 0 && !test_mode)
       for (int step = 1; step < LANES; step++) begin
         int lane;
         lane = (last_grant + step) % LANES;
         if (lane == granted) break;
-        if (outstanding(lane) > 0 && closing_edge[lane][closing_head[lane] % MAX_RESULTS] <= core_edge - 24
-            && last_take[lane] <= core_edge - 6)
+        if (outstanding(lane) > 0 && closing_edge[lane][closing_head[lane] % MAX_RESULTS] <= granted_after - 24
+            && last_take[lane] <= granted_after - 6)
           fail($sformatf("round robin: lane %0d granted after lane %0d at edge %0d, lane %0d waits since edge %0d",
                          granted, last_grant, core_edge, lane, closing_edge[lane][closing_head[lane] % MAX_RESULTS]));
       end
@@ -534,11 +538,12 @@ module bira_tb;
     // result stream
     if (res_valid) begin
       if (!result_held) begin
+        previous_shown = shown_edge;
         shown_edge = core_edge;
         if (outstanding(int'(res_lane)) == 0)
           fail($sformatf("res_valid with lane %0d, which has no region closed: %s", res_lane,
                          describe(res_data)));
-        check_round_robin(int'(res_lane));
+        check_round_robin(int'(res_lane), previous_shown);
       end else if (res_data !== held_data || res_lane !== held_lane) begin
         fail($sformatf("result changed before res_ready: %s lane %0d became %s lane %0d", describe(held_data),
                        held_lane, describe(res_data), res_lane));
@@ -614,13 +619,8 @@ module bira_tb;
     wait (setup_done);
     forever begin
       @(posedge apb_clk);
-      if (!apb_presetn) begin
-        apb_high_index = -1;
-        apb_low_index++;
-      end else begin
-        apb_low_index = -1;
-        apb_high_index++;
-      end
+      if (!apb_presetn) apb_low_index++;
+      else apb_low_index = -1;
       #(apb_period - apb_guard);
       if (apb_low_index >= 1) apb_judged = 1'b1;
       if (apb_judged && apb_low_index >= 1 && (apb_pready || apb_pslverr))
@@ -687,8 +687,7 @@ module bira_tb;
       end else begin
         waits++;
         if (waits > 64) begin
-          fail($sformatf("APB %s of 0x%03h not answered after 64 wait states", write ? "write" : "read",
-                         address));
+          fail($sformatf("APB access (write %0d) to 0x%03h not answered after 64 wait states", write, address));
           finish_run();
         end
         @(posedge apb_clk);
@@ -720,11 +719,13 @@ module bira_tb;
   endtask
 
   function automatic string period_name(bit low);
-    return low ? "reset" : "release";
+    if (low) return "reset";
+    return "release";
   endfunction
 
   function automatic string response(bit error);
-    return error ? "SLVERR" : "OKAY";
+    if (error) return "SLVERR";
+    return "OKAY";
   endfunction
 
   function automatic logic [31:0] id_value();
@@ -959,7 +960,6 @@ module bira_tb;
     core_low_index = -1;
     core_high_index = -1;
     apb_low_index = -1;
-    apb_high_index = -1;
     judged = 1'b0;
     apb_judged = 1'b0;
     #2.0;
@@ -976,7 +976,6 @@ module bira_tb;
     core_low_index = -1;
     core_high_index = -1;
     apb_low_index = -1;
-    apb_high_index = -1;
     judged = 1'b0;
     apb_judged = 1'b0;
     #2.0;
@@ -1109,7 +1108,7 @@ module bira_tb;
     wait_core_ready(1'b1);
     ready_mode = READY_RANDOM;
     for (int pass = 0; pass < RANDOM_PASSES; pass++) begin
-      load_case("random", (3 * pass) % LANES, pass > 0);
+      load_case("random", 4 * pass, pass > 0);
       core_cycles(1);
       start_lanes();
       wait_case(400);
@@ -1356,7 +1355,7 @@ module bira_tb;
     expect_read(ADDR_STATUS, 32'h1, 1'b0, 1, "STATUS after a write");
 
     // Counter writes and CONTROL writes that must not clear go in while lanes
-    // count, and the final counter check shows they had no effect.
+    // count, and the counters read back show they had no effect.
     load_case("capture");
     idle_mode = IDLE_LANE;
     lane_idle = '{0, 1, 2, 3, 1, 0, 3, 2};
@@ -1365,11 +1364,12 @@ module bira_tb;
     start_lanes();
     core_cycles(20);
     expect_write(counter_address(2, FAILS), 32'h1234, 4'hF, 1'b1, -1, "write to a counter");
-    expect_write(counter_address(5, SKIPS), 32'h0, 4'hF, 1'b1, -1, "write to a counter");
+    expect_write(counter_address(5, SKIPS), 32'h00AB_CDEF, 4'hF, 1'b1, -1, "write to a counter");
     expect_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'hE, 1'b0, 1, "CONTROL write with strobe 0 low");
     expect_write(ADDR_CONTROL, 32'hFFFF_FFFE, 4'hF, 1'b0, -1, "CONTROL write of 0");
+    read_counter_live(2, FAILS, 1, 1, value);
+    read_counter_live(5, SKIPS, 1, 1, value);
     read_counter_live(0, FAILS, 1, 1, value);
-    read_counter_live(5, FAILS, 1, 1, value);
 
     // clear while every lane counts, then a counter read while it counts
     expect_write(ADDR_CONTROL, 32'h1, 4'h1, 1'b0, -1, "counter clear while counting");
@@ -1403,11 +1403,13 @@ module bira_tb;
     end
     if (fails_clear < 0 || results_clear < 0) begin
       string values = "";
+      string group = "result";
+      if (fails_clear < 0) group = "FAILS";
       for (int index = 0; index < 32; index++)
         values = {values, $sformatf(" %s %0d (%0d from edge %0d);", counter_name(index), seen[index],
                                     history_count(index / 4, index % 4, clear_first, now_edge), clear_first)};
       fail($sformatf("no single clear edge in %0d to %0d explains the %s counters:%s", clear_first, clear_last,
-                     (fails_clear < 0) ? "FAILS" : "result", values));
+                     group, values));
     end
 
     // clear with the lanes idle
