@@ -1,0 +1,60 @@
+# bira_tile on OpenROAD-flow-scripts, asap7
+
+BIRA_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT := $(abspath $(BIRA_FLOW)/..)
+RTL_DIR      ?= $(PROJECT_ROOT)/rtl
+
+export DESIGN_NAME     = bira_tile
+export DESIGN_NICKNAME = bira_tile
+export PLATFORM        = asap7
+
+# Design
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# The flow runs on the functional constraints. The shift paths (QN to SI) keep their hold checks
+# with scan_en held low, because the scan flop's SI arcs carry no condition.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bira_tile/func.sdc
+
+# Libraries and corners
+# Logic is mapped to LVT (the first flavour named), flops become RVT scan flops in the scan
+# swap, and SLVT stays available to timing repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# Floorplan
+export BIRA_UTILIZATION = 0.58
+export BIRA_ASPECT      = 1.3
+export BIRA_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL  = $(BIRA_FLOW)/scripts/tile_die.tcl
+export FOOTPRINT_TCL      = $(BIRA_FLOW)/scripts/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(BIRA_FLOW)/scripts/scan_swap.tcl
+export PDN_TCL            = $(BIRA_FLOW)/scripts/tile_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# Scan
+export BIRA_SCAN_CHAINS = 0 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/scan_enable_net.tcl
+export POST_RESIZE_TCL        = $(BIRA_FLOW)/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(BIRA_FLOW)/scripts/supply_connect.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

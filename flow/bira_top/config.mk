@@ -1,0 +1,67 @@
+# bira_top on OpenROAD-flow-scripts, asap7, with eight hardened bira_tile blocks
+
+BIRA_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT := $(abspath $(BIRA_FLOW)/..)
+RTL_DIR      ?= $(PROJECT_ROOT)/rtl
+TILE_VIEWS   ?= $(PROJECT_ROOT)/build/flow/bira_tile/results/asap7/bira_tile/base
+
+export DESIGN_NAME     = bira_top
+export DESIGN_NICKNAME = bira_top
+export PLATFORM        = asap7
+
+# Design
+# The tiles are black boxes here and come in as their abstract (LEF and Liberty).
+export VERILOG_FILES    = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SYNTH_BLACKBOXES = bira_tile
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bira_top/func.sdc
+
+# Libraries and corners
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/bira_tile.lef
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/bira_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/bira_tile_fast.lib
+
+# Synthesis
+# Every module keeps its hierarchy: the size estimate that selects modules has no cost for the
+# black-box tiles, and flattening would merge the lanes' equal registers.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE =
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE     =
+
+# Floorplan
+export BIRA_UTILIZATION = 0.50
+export BIRA_CORE_MARGIN = 2.16
+export BIRA_TILE_GAP    = 8.64
+export PRE_FLOORPLAN_TCL  = $(BIRA_FLOW)/scripts/top_die.tcl
+export FOOTPRINT_TCL      = $(BIRA_FLOW)/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(BIRA_FLOW)/scripts/top_tiles.tcl
+export PDN_TCL            = $(BIRA_FLOW)/scripts/top_pdn.tcl
+export MACRO_PLACE_HALO   = 1 1
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Scan
+export BIRA_SCAN_CHAINS = 16 17
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/scan_enable_net.tcl
+export POST_RESIZE_TCL        = $(BIRA_FLOW)/scripts/place_repair.tcl
+# Global placement leaves a few cells over the tiles; half a tile's width of travel reaches the spine.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1600 400}
+export POST_DETAIL_PLACE_TCL  = $(BIRA_FLOW)/scripts/supply_connect.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

@@ -1,0 +1,92 @@
+# Placement checks for one constraint file: names, endpoints and supply
+# Run through the flow's 'run' target with BIRA_CHECK_SDC set. Any failure exits non-zero.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+# Libraries
+# A clock gate held open by SE (shift mode) passes no rising edge in OpenSTA, because the condition
+# on its falling arc disables the default arc, and every register behind it would read as
+# unclocked. The check reads a copy of the sequential Liberty without that condition.
+proc timing_view {lib} {
+  if {[file extension $lib] ne ".lib"} { return $lib }
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} { return $lib }
+  file mkdir $::env(OBJECTS_DIR)/liberty
+  set copy $::env(OBJECTS_DIR)/liberty/[file tail $lib]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner [timing_view $lib]
+  }
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+set failures {}
+set sdc $::env(BIRA_CHECK_SDC)
+puts "Checking [file tail $sdc] on 3_place.odb"
+
+# Constraints
+# OpenSTA only warns about a name that matches nothing, so its messages are read back here.
+utl::teeStringBegin
+read_sdc $sdc
+set messages [utl::teeStringEnd]
+foreach line [split $messages \n] {
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line]} {
+    lappend failures "constraint: [string trim $line]"
+  }
+}
+
+# Endpoints, clocks and loops
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose
+set messages [utl::teeStringEnd]
+foreach line [split $messages \n] {
+  if {[regexp {^(Warning|Error)|\[(WARNING|ERROR) STA-} $line]} {
+    lappend failures "check_setup: [string trim $line]"
+  }
+}
+
+# Supply
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      incr floating
+      if {$floating <= 10} { lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on the grid" }
+    }
+  }
+}
+if {$floating > 10} {
+  lappend failures "supply: [expr {$floating - 10}] more supply pins off the grid"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  utl::teeStringBegin
+  set error [catch {check_power_grid -net [$net getName]} message]
+  set messages [utl::teeStringEnd]
+  if {$error} { lappend failures "supply: [$net getName]: $message" }
+  foreach line [split $messages \n] {
+    if {[regexp {\[(WARNING|ERROR) PSM-[0-9]+\]} $line]} { lappend failures "supply: [string trim $line]" }
+  }
+}
+
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL $failure" }
+  error "[llength $failures] placement check failures with [file tail $sdc]"
+}
+puts "PASS placement checks with [file tail $sdc]"
