@@ -72,7 +72,7 @@ endef
 
 TILE_RESULTS := $(call results,bira_tile)
 TILE_REPORTS := $(call reports,bira_tile)
-TILE_SDC     := $(wildcard constraints/bira_tile/*.sdc)
+TILE_SDC     := $(addprefix constraints/bira_tile/,func.sdc shift.sdc capture.sdc)
 TILE_FLOORPLAN_HOOKS := flow/bira_tile/config.mk \
 	$(addprefix flow/scripts/,tile_die.tcl tile_pins.tcl scan_swap.tcl tile_pdn.tcl)
 
@@ -83,7 +83,7 @@ place-tile: $(TILE_REPORTS)/3_checks.done
 image-tile: $(TILE_REPORTS)/3_place.png
 abstract-tile: $(TILE_RESULTS)/bira_tile.lef
 
-$(TILE_RESULTS)/1_synth.odb: $(RTL_STAMP) $(TILE_SDC) flow/bira_tile/config.mk
+$(TILE_RESULTS)/1_synth.odb: $(RTL_STAMP) constraints/bira_tile/func.sdc flow/bira_tile/config.mk
 	$(call orfs,bira_tile,$(DONT_USE_SYNTH),clean_synth)
 	$(call orfs,bira_tile,$(DONT_USE_SYNTH),synth)
 
@@ -108,21 +108,22 @@ $(TILE_REPORTS)/3_place.png: $(TILE_RESULTS)/3_place.odb flow/scripts/place_imag
 	  openroad -exit -no_init -threads 1 flow/scripts/place_image.tcl
 	$${PYTHON_EXE:-python3} flow/scripts/place_image.py $(TILE_REPORTS)/3_place_boxes.txt $@
 
-# The tile's abstract for the top: LEF, and Liberty written one corner a session, because with
-# both corners loaded each view gets the slow clock-to-output. Until the tile is routed, the
-# abstract comes from its placed database.
+# The tile's abstract for the top: LEF, and Liberty written one corner a session from the clocks
+# alone (constraints/bira_tile/abstract.sdc). Until the tile is routed, it comes from placement.
 TILE_ABSTRACT_SOURCE ?= 3_place
-$(TILE_RESULTS)/bira_tile.lef: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb
+$(TILE_RESULTS)/bira_tile.lef: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb constraints/bira_tile/abstract.sdc \
+		flow/scripts/tile_abstract.tcl
 	for corner in slow fast; do \
-	  $(call orfs,bira_tile,$(DONT_USE_PNR),do-generate_abstract \
-	    ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=$$corner) || exit 1; \
+	  $(call orfs,bira_tile,$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/tile_abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner BIRA_ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
+	    BIRA_ABSTRACT_SDC=$(abspath constraints/bira_tile/abstract.sdc)) || exit 1; \
 	done
 
 # ---- bira_top -------------------------------------------------------------
 
 TOP_RESULTS := $(call results,bira_top)
 TOP_REPORTS := $(call reports,bira_top)
-TOP_SDC     := $(wildcard constraints/bira_top/*.sdc)
+TOP_SDC     := $(addprefix constraints/bira_top/,func.sdc shift.sdc capture.sdc)
 TOP_FLOORPLAN_HOOKS := flow/bira_top/config.mk \
 	$(addprefix flow/scripts/,top_die.tcl top_pins.tcl top_tiles.tcl scan_swap.tcl top_pdn.tcl)
 
@@ -131,7 +132,7 @@ synth-top: $(TOP_RESULTS)/1_synth.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_REPORTS)/3_checks.done
 
-$(TOP_RESULTS)/1_synth.odb: $(RTL_STAMP) $(TOP_SDC) flow/bira_top/config.mk $(TILE_RESULTS)/bira_tile.lef
+$(TOP_RESULTS)/1_synth.odb: $(RTL_STAMP) constraints/bira_top/func.sdc flow/bira_top/config.mk $(TILE_RESULTS)/bira_tile.lef
 	$(call orfs,bira_top,$(DONT_USE_SYNTH),clean_synth)
 	$(call orfs,bira_top,$(DONT_USE_SYNTH),synth)
 
@@ -149,3 +150,22 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(COMMON_PLACE_HOOKS)
 $(TOP_REPORTS)/3_checks.done: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(CHECK_SCRIPTS)
 	$(call place_checks,bira_top,$(TOP_SDC))
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+REGIONS ?= 2
+
+.PHONY: test cases test-model fourstate
+test:
+	scripts/test.sh
+
+cases:
+	python3 -m model.gen_cases --regions $(REGIONS)
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+fourstate:
+	scripts/fourstate.sh

@@ -19,7 +19,7 @@ name = "capture"
 sdc = ["constraints/bira_tile/capture.sdc"]
 
 [[timing.port]]
-name = ["fail_*", "res_*", "rst_n"]
+name = ["fail_*", "res_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.333]

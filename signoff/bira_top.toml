@@ -8,10 +8,10 @@ odb = "build/flow/bira_top/results/asap7/bira_top/base/6_final.odb"
 gds = "build/flow/bira_top/results/asap7/bira_top/base/6_final.gds"
 
 [[macro]]
+# The tile's LEF and its Liberty views for slow, typical and fast join here once
+# the tile is routed; until then the early runs take the tile's RTL ports.
 name = "bira_tile"
-lef = "build/views/bira_tile.lef"
 gds = "build/flow/bira_tile/results/asap7/bira_tile/base/6_final.gds"
-lib = { slow = "build/views/bira_tile_slow.lib", fast = "build/views/bira_tile_fast.lib", typical = "build/views/bira_tile_typical.lib" }
 report = "build/signoff/bira_tile/report.json"
 
 [[mode]]
@@ -31,3 +31,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the top's own chains are added by the flow after synthesis"
+
+# In function the chains carry no data, and the scan ports are held to the lane budget of clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
