@@ -1,0 +1,58 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS (0.63 V, 100 C) with 5%
+derate and 25 ps setup uncertainty, with ideal clocks before the clock tree.
+Hold is at the flow's fast corner. Cells count placed standard cells without
+taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - tile-synth-1
+     - bira_tile
+     - synthesis, ``REGIONS = 2``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 34,841
+     - 4,518
+     - "Choosing REGIONS"
+   * - regions-1
+     - bira_tile
+     - bench on RTL, ``REGIONS = 1``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - about 28,800
+     - n/a
+     - "Choosing REGIONS"
+   * - tile-place-1
+     - bira_tile
+     - detailed placement
+     - -4.2
+     - -75.3
+     - -0.9
+     - not routed
+     - not run
+     - 35,231
+     - 5,107
+     - "First placement of the tile"
+
+The bench figures of commit c598f6d are 9.6038 fails/ns on the workload run and
+a latency of 9 cycles in every uncontended result.
