@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
@@ -19,9 +20,6 @@ $(RTL_STAMP): FORCE
 
 .PHONY: FORCE
 FORCE:
-
-.PHONY: place
-place: place-tile place-top
 
 # ---------------------------------------------------------------------------
 # Physical implementation (OpenROAD-flow-scripts)
@@ -79,7 +77,7 @@ TILE_FLOORPLAN_HOOKS := flow/bira_tile/config.mk \
 .PHONY: synth-tile floorplan-tile place-tile image-tile abstract-tile
 synth-tile: $(TILE_REPORTS)/synth_cells_by_unit.rpt
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
-place-tile: $(TILE_REPORTS)/3_checks.done
+place-tile: $(TILE_REPORTS)/synth_cells_by_unit.rpt $(TILE_REPORTS)/3_checks.done
 image-tile: $(TILE_REPORTS)/3_place.png
 abstract-tile: $(TILE_RESULTS)/bira_tile.lef
 
@@ -127,10 +125,11 @@ TOP_SDC     := $(addprefix constraints/bira_top/,func.sdc shift.sdc capture.sdc)
 TOP_FLOORPLAN_HOOKS := flow/bira_top/config.mk \
 	$(addprefix flow/scripts/,top_die.tcl top_pins.tcl top_tiles.tcl scan_swap.tcl top_pdn.tcl)
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top image-top
 synth-top: $(TOP_RESULTS)/1_synth.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_REPORTS)/3_checks.done
+image-top: $(TOP_REPORTS)/3_place.png
 
 $(TOP_RESULTS)/1_synth.odb: $(RTL_STAMP) constraints/bira_top/func.sdc flow/bira_top/config.mk $(TILE_RESULTS)/bira_tile.lef
 	$(call orfs,bira_top,$(DONT_USE_SYNTH),clean_synth)
@@ -151,6 +150,17 @@ $(TOP_REPORTS)/3_checks.done: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(CHECK_SCRI
 	$(call place_checks,bira_top,$(TOP_SDC))
 	touch $@
 
+$(TOP_REPORTS)/3_place.png: $(TOP_RESULTS)/3_place.odb flow/scripts/place_image.tcl flow/scripts/place_image.py
+	RESULTS_DIR=$(TOP_RESULTS) BIRA_IMAGE_BOXES=$(TOP_REPORTS)/3_place_boxes.txt \
+	  BIRA_IMAGE_UNITS="u_lane_pipe* u_counters* u_apb_regs* u_result_buffer* u_result_arbiter* u_test_ctrl*" \
+	  openroad -exit -no_init -threads 1 flow/scripts/place_image.tcl
+	$${PYTHON_EXE:-python3} flow/scripts/place_image.py $(TOP_REPORTS)/3_place_boxes.txt $@
+
+# ---- both levels ----------------------------------------------------------
+
+.PHONY: place
+place: place-tile place-top
+
 # ---------------------------------------------------------------------------
 # Verification
 # ---------------------------------------------------------------------------
@@ -169,3 +179,4 @@ test-model:
 
 fourstate:
 	scripts/fourstate.sh
+

@@ -16,9 +16,10 @@ module bira_lane_pipe (
   wire        spine_ready;
   wire [23:0] spine_data;
 
-  // The port is closed during shift, so the stage must not take what the
-  // sender does not see as taken.
-  wire port_valid = fail_valid & ~scan_en;
+  // Only the port is closed during shift. In shift every flop takes its scan
+  // input, so the stage takes nothing the sender does not see as taken, and a
+  // load enable forced low would stop its clock gates in the timer.
+  wire port_valid = fail_valid;
 
   // port stage
   bira_skid_buffer #(

@@ -50,7 +50,7 @@ module bira_tile #(
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (fail_valid & ~scan_en),
+    .in_valid  (fail_valid),
     .in_ready  (input_ready),
     .in_data   (fail_data),
     .out_valid (record_valid),
@@ -58,6 +58,9 @@ module bira_tile #(
     .out_data  (record)
   );
 
+  // Only the port is closed during shift. Forcing the stage's load enables low
+  // as well would stop its clock gates in the timer, which then sees the chain
+  // flops behind them as unclocked; in shift every flop takes its scan input anyway.
   assign fail_ready = input_ready & ~scan_en;
 
   // region control

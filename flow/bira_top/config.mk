@@ -59,8 +59,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/scan_enable_net.tcl
 export POST_RESIZE_TCL        = $(BIRA_FLOW)/scripts/place_repair.tcl
-# Global placement leaves a few cells over the tiles; half a tile's width of travel reaches the spine.
-export DETAIL_PLACEMENT_ARGS  = -max_displacement {1600 400}
+# Global placement leaves a few cells over the tiles; legalization may carry them a tile's width.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {90 30}
 export POST_DETAIL_PLACE_TCL  = $(BIRA_FLOW)/scripts/supply_connect.tcl
 
 # Clock tree

@@ -47,14 +47,57 @@ foreach line [split $messages \n] {
 }
 
 # Endpoints, clocks and loops
+# A check whose clock this mode stops by case analysis (a tile's scan_clk in functional mode, its
+# clk in the test modes) is idle, not unconstrained. A pin is let off when its clock pin is
+# stopped, or when it has stopped checks and the others time a path to it.
+proc stopped {pin} {
+  expr {[sta::pin_sim_logic_value $pin] in {0 1}}
+}
+proc idle {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { return 0 }
+  if {[stopped $pin]} { return 1 }
+  set stopped_checks 0
+  set running_checks 0
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ne "setup"} continue
+    if {[stopped [$edge from_pin]]} { incr stopped_checks } else { incr running_checks }
+  }
+  $edges finish
+  if {!$stopped_checks} { return 0 }
+  if {!$running_checks} { return 1 }
+  set slack [get_property $pin slack_max]
+  expr {$slack ne "" && abs($slack) < 1e20}
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose
 set messages [utl::teeStringEnd]
+set kind {}
+set counts {}
+set findings {}
 foreach line [split $messages \n] {
-  if {[regexp {^(Warning|Error)|\[(WARNING|ERROR) STA-} $line]} {
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count kind]} {
+    dict set counts $kind $count
+    dict set findings $kind {}
+  } elseif {[regexp {^(Warning|Error)|\[(WARNING|ERROR) STA-} $line]} {
     lappend failures "check_setup: [string trim $line]"
+  } elseif {$kind ne {} && [regexp {^\s+(\S.*)$} $line -> item]} {
+    dict lappend findings $kind $item
+  }
+}
+dict for {kind count} $counts {
+  set items [dict get $findings $kind]
+  if {[regexp {unconstrained endpoint|unclocked register} $kind] && [llength $items] == $count} {
+    set items [lmap item $items { expr {[idle $item] ? [continue] : $item} }]
+    set count [llength $items]
+  }
+  if {$count} {
+    lappend failures "check_setup: $count $kind, first [lindex $items 0]"
   }
 }
 

@@ -6,7 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_west [expr {double([$core xMin]) / $dbu}]
 set core_south [expr {double([$core yMin]) / $dbu}]
-set core_north [expr {double([$core yMax]) / $dbu}]
 
 set spine $::env(BIRA_SPINE)
 set band $::env(BIRA_BAND)
@@ -30,13 +29,5 @@ foreach inst [$block getInsts] {
   }
   $inst setPlacementStatus FIRM
 }
-
-# The columns, channels included, take no standard cells: those go to the band and the spine.
-set column_south [expr {int(round(($core_south + $band) * $dbu))}]
-set column_north [$core yMax]
-set spine_west [expr {int(round(($core_west + $tile_width) * $dbu))}]
-set spine_east [expr {int(round(($core_west + $tile_width + $spine) * $dbu))}]
-odb::dbBlockage_create $block [$core xMin] $column_south $spine_west $column_north
-odb::dbBlockage_create $block $spine_east $column_south [$core xMax] $column_north
 
 source [file join [file dirname [info script]] scan_swap.tcl]
