@@ -495,7 +495,11 @@ every other port 2 ns in the test modes. Each tile port is registered at the
 tile edge and is driven from, or drives, a top register across at most about
 120 um of spine wiring, so each tile data port gets 333 ps (40% of the period)
 outside the tile, which leaves the top about 500 ps for clock-to-output, the
-spine wire and setup. Tile scan ports get 2 ns of the 5 ns shift period.
+spine wire and setup. Tile scan ports get 2 ns of the 5 ns shift period. The tile's ``rst_n``
+closes its ready and valid outputs directly, so it has a path to those ports
+within the cycle. The top drives it from a register beside each tile, and its
+333 ps budget plus the output's 333 ps leave the tile about 140 ps for the
+gate and the wire, which placement meets.
 
 **IR drop.** The limit is 3% per rail at 1.25 times each workload's power.
 Static drop scales with current, so at the measured power the limit is 2.4%,

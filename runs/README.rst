@@ -53,6 +53,17 @@ taps and fill.
      - 35,231
      - 5,107
      - "First placement of the tile"
+   * - top-place-1
+     - bira_top
+     - detailed placement
+     - -622 (tile pins), -219 (top)
+     - -212,449
+     - -757
+     - not routed
+     - not run
+     - 16,596 and 8 tiles
+     - 2,237 and 71,027 of tiles
+     - "First placement of the top"
 
 The bench figures of commit c598f6d are 9.6038 fails/ns on the workload run and
 a latency of 9 cycles in every uncontended result.
