@@ -499,7 +499,7 @@ spine wire and setup. Tile scan ports get 2 ns of the 5 ns shift period. The til
 closes its ready and valid outputs directly, so it has a path to those ports
 within the cycle. The top drives it from a register beside each tile, and its
 333 ps budget plus the output's 333 ps leave the tile about 140 ps for the
-gate and the wire, which placement meets.
+gate and the wire.
 
 **IR drop.** The limit is 3% per rail at 1.25 times each workload's power.
 Static drop scales with current, so at the measured power the limit is 2.4%,
