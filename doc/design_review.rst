@@ -79,8 +79,8 @@ First review
      - ``fail_ready``, ``res_valid`` and ``apb_pready`` are low while
        ``scan_en`` is high. The test setup holds both resets low, clocks
        stopped, while ``test_mode`` changes.
-     - bench run ``test_exit``; the test protocol's setup; the four-state
-       simulation (open)
+     - bench run ``test_exit``; the four-state reset simulation
+       (scripts/fourstate.sh); the test protocol's setup (open)
    * - R8
      - medium
      - The coverage and completion step runs about 843 ps in RVT at SS before
