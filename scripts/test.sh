@@ -23,15 +23,15 @@ run() {
 # model and cases first, they are quick
 run model python3 -m pytest -q -p no:cacheprovider tests/model
 run cases python3 -m model.gen_cases --check
-run fourstate scripts/fourstate.sh
 
-# the flow and both benches side by side: 8 + 4 + 3 cores
+# the flow, both benches and the four-state simulation side by side: 8 + 4 + 3 + 1 cores
 run flow make --no-print-directory NUM_CORES=8 place-tile synth-top &
 flow=$!
 run bench_top signoff run signoff/bira_top.toml -j 4 --only lock,design,bench,mutants --out build/test/signoff_top &
 bench_top=$!
 run bench_tile signoff run signoff/bira_tile.toml -j 3 --only lock,design,bench --out build/test/signoff_tile &
 bench_tile=$!
+run fourstate scripts/fourstate.sh
 wait $flow $bench_top $bench_tile
 
 run early_tile signoff run signoff/bira_tile.toml --early build/flow/bira_tile/results/asap7/bira_tile/base/3_place.odb --out build/test/early_tile &
