@@ -27,7 +27,8 @@ its figure.
 |---|---|---|---|
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, commit c598f6d |
 | latency, last fail to result | at most 12 cycles | 9 cycles | bench `test=latency`, commit c598f6d |
-| bench runs | all pass | 12 of 12 | `signoff run signoff/bira_top.toml --only design,bench` |
+| bench runs | all pass | 12 of 12 at both levels | `make test`, commit 14a2712 |
+| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), control passes | `make test`, commit 14a2712 |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model` |
 | tile cells | about 24,000 | 34,841 synthesized, 35,231 placed | `tile-synth-1`, `tile-place-1` |
 | tile setup at placement, SS | no worse than -42 ps | -4.2 ps (ideal clocks) | `tile-place-1` |
@@ -47,8 +48,9 @@ The test command, which CI runs, is:
 It runs the reference model's tests, the bench on the RTL at both levels with
 the mutants of the top, the four-state reset simulation, `bira_tile` through
 placement with the floorplan and constraint checks, and `signoff run --early`
-on both levels. It prints one line a step and a closing count, and takes about
-30 minutes on 15 cores.
+on both levels. It prints one line a step and a closing count. A run from a
+clean checkout took about 50 minutes on 15 cores, most of it in the mutants
+(32 minutes) and the tile's synthesis and placement (39 minutes) side by side.
 
 Other targets: `make cases` regenerates the bench's cases from the model,
 `make place-tile` and `make place-top` build each level through placement.
