@@ -6,12 +6,15 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from .analyzer import NOT_ANALYZED, PIVOT_OVERFLOW, REPAIRED, STORE_OVERFLOW, UNREPAIRABLE, analyze
+from .analyzer import NOT_ANALYZED, PIVOT_OVERFLOW, REPAIRED, STORE_OVERFLOW, UNITS, UNREPAIRABLE, analyze
 from .hexfile import END_OF_RECORDS, END_OF_RESULTS, format_words
 from .lane import run_lane
 from .stimulus import (
     Stream,
+    decided_region,
+    decided_traffic,
     mixed_traffic,
+    probe_region,
     region_with_status,
     repairable_region,
     six_pivot_region,
@@ -124,6 +127,40 @@ def interleaved_review(stream, rng, regions, numbers):
         stream.send(number, *repairable_region(rng, 1)[0], last=True)
 
 
+# Three pivots where the winning unit leaves slot 3 unused and adds a fresh
+# column and a fresh row, so its second spare row comes from slot 5 or slot 4.
+# Fails are (row, column) indices into rows and columns drawn per region.
+LATE_WINNERS = {
+    8: [(0, 0), (1, 1), (2, 2), (2, 3), (1, 3), (3, 2), (4, 1), (5, 0)],
+    13: [(0, 0), (1, 1), (2, 2), (4, 2), (1, 5), (5, 0), (6, 1), (3, 0), (0, 3), (2, 3)],
+    14: [(0, 0), (1, 1), (2, 2), (0, 4), (5, 0), (1, 3), (6, 1), (2, 4), (4, 2)],
+    16: [(0, 0), (1, 1), (2, 2), (3, 2), (1, 4), (4, 1), (0, 4), (2, 3), (3, 0), (1, 0)],
+    17: [(0, 0), (1, 1), (2, 2), (2, 4), (5, 0), (3, 1), (1, 0), (1, 3), (0, 3), (4, 2)],
+}
+
+
+def late_winners(stream, rng, first):
+    for number, shape in enumerate(LATE_WINNERS.values(), first):
+        rows = rng.sample(range(1024), 7)
+        columns = rng.sample(range(64), 6)
+        stream.send_region(number, [(rows[row], columns[column]) for row, column in shape])
+
+
+def probes_on_each_analyzer(stream, rng, regions, first):
+    # Every probe runs once alone, so it takes analyzer 0, and once while the
+    # other analyzers hold open regions, so it takes the last one. The idle
+    # cycles before each let the engine copy whatever closed earlier.
+    held = range(first + 1, first + regions)
+    for entry in range(8, 23):
+        for across in (True, False):
+            stream.send_region(first, probe_region(rng, entry, across, 3), idle=12)
+            for number in held:
+                stream.send(number, *repairable_region(rng, 1)[0], idle=12)
+            stream.send_region(first, probe_region(rng, entry, across, 3))
+            for number in held:
+                stream.send(number, *repairable_region(rng, 1)[0], last=True)
+
+
 def directed(lane, rng, regions):
     stream = Stream()
     if lane in (0, 7):
@@ -144,6 +181,8 @@ def directed(lane, rng, regions):
         close_then_open(stream, rng, regions, [0x7F, 0x00, 0x01, 0x02])
         review_streams(stream, (0x7F, 0x00, 0x01))
         skipped_single(stream, rng, regions, [0x7F, 0x00, 0x01, 0x02])
+    late_winners(stream, rng, 0x18)
+    probes_on_each_analyzer(stream, rng, regions, 0x20)
     return stream
 
 
@@ -219,10 +258,40 @@ def skip(lane, rng, regions):
     return stream
 
 
-# random traffic
-def random_traffic(count):
+# random traffic with regions that the completion slots, a full line or a crowded store decide
+def analysis_plan(rng, lane, completions, near, low, fallback, probes, dense):
+    """Builders and arguments of the decided regions of one lane, in random order.
+
+    The completion regions take the winning units in turn from one that depends
+    on the lane, so every tile meets every unit as the winner, with four and five
+    pivots alternating. The line probes take their first line entry in turn from
+    entry 8 to 22, on a row and on a column, mostly with three line fails and
+    sometimes with two or four.
+    """
+    plan = [(decided_region, "completion", (lane * 5 + index) % len(UNITS), REPAIRED, 4 + (index + index // len(UNITS)) % 2)
+            for index in range(completions)]
+    plan += [(decided_region, "near", 0, UNREPAIRABLE, 4 + index % 2) for index in range(near)]
+    plan += [(decided_region, "low")] * low
+    plan += [(decided_region, "fallback")] * fallback
+    entries = [(entry, across) for entry in range(8, 23) for across in (True, False)]
+    plan += [(probe_region, *entries[(index + lane) % len(entries)], (3, 3, 3, 2, 3, 3, 3, 4)[index % 8])
+             for index in range(probes)]
+    plan += [(decided_region, "dense", 0, status) for status in dense]
+    rng.shuffle(plan)
+    return plan
+
+
+def random_traffic(mixed, **decided):
+    # Mixed traffic and decided regions alternate in two halves of each.
     def case(lane, rng, regions):
-        return mixed_traffic(rng, Stream(), count, regions)
+        stream = Stream()
+        plan = analysis_plan(rng, lane, **decided)
+        half = len(plan) // 2
+        mixed_traffic(rng, stream, mixed // 2, regions)
+        decided_traffic(rng, stream, plan[:half], regions)
+        mixed_traffic(rng, stream, mixed - mixed // 2, regions)
+        decided_traffic(rng, stream, plan[half:], regions)
+        return stream
 
     return case
 
@@ -234,9 +303,11 @@ CASES = {
     "onefail": onefail,
     "interleave": interleave,
     "skip": skip,
-    "random": random_traffic(1500),
-    "capture": random_traffic(150),
-    "short": random_traffic(40),
+    "random": random_traffic(800, completions=40, near=30, low=12, fallback=16, probes=36,
+                             dense=[REPAIRED] * 6 + [STORE_OVERFLOW] * 2 + [UNREPAIRABLE] * 4),
+    "capture": random_traffic(120, completions=40, near=16, low=6, fallback=8, probes=6,
+                              dense=[REPAIRED, REPAIRED, STORE_OVERFLOW, UNREPAIRABLE]),
+    "short": random_traffic(40, completions=8, near=4, low=2, fallback=2, probes=4, dense=[REPAIRED]),
 }
 
 

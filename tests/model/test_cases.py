@@ -5,9 +5,10 @@ from pathlib import Path
 
 import pytest
 
-from model import NOT_ANALYZED, REPAIRED, Analyzer, Record, Result, run_lane
-from model.gen_cases import CASES, LANES, main as generate
+from model import NOT_ANALYZED, REPAIRED, UNITS, UNREPAIRABLE, Analyzer, Lane, Record, Result, run_lane
+from model.gen_cases import CASES, LANES, LATE_WINNERS, main as generate
 from model.hexfile import END_OF_RECORDS, END_OF_RESULTS, read_words
+from model.stimulus import completion_lines, filled, late_drops
 
 REPOSITORY = Path(__file__).resolve().parents[2]
 CASE_FOLDER = REPOSITORY / "tests" / "cases"
@@ -97,3 +98,59 @@ def test_every_lane_skips(case):
         assert statuses[NOT_ANALYZED] > 0 and statuses[REPAIRED] > 0
         if case == "random":
             assert all(statuses[status] for status in range(5))
+
+
+def analyzed_regions(case, lane):
+    """Records, fail store, outcomes and verdict of every analyzed region of one lane."""
+    model = Lane(regions())
+    records = {}
+    for _, record in lane_input(case, lane):
+        result = model.accept(record)
+        if record.region in model.open or (result and result.status != NOT_ANALYZED):
+            records.setdefault(record.region, []).append((record.row, record.column))
+        if result and result.status != NOT_ANALYZED:
+            fails = records.pop(record.region)
+            analyzer, outcomes, verdict = filled(fails)
+            assert (verdict.status, verdict.rows, verdict.columns) == result[1:]
+            yield fails, analyzer, outcomes, verdict
+
+
+def late_line_decisions(outcomes, after=10):
+    """Whether a record is dropped on a full line, or is a seventh pivot, once more than after fails are stored."""
+    stored = 0
+    for outcome in outcomes:
+        if outcome in ("stored", "pivot"):
+            stored += 1
+        elif outcome in ("row full", "column full", "pivot overflow") and stored > after:
+            return True
+    return False
+
+
+@pytest.mark.parametrize("case, units, crowded, lines", [("random", 40, 8, 60), ("capture", 20, 1, 30), ("short", 4, 1, 6)])
+def test_decided_regions_in_every_lane(case, units, crowded, lines):
+    for lane in range(LANES):
+        winners = set()
+        unrepairable = set()
+        fallbacks = 0
+        full_stores = 0
+        late_lines = 0
+        for fails, analyzer, outcomes, verdict in analyzed_regions(case, lane):
+            pivots = len(analyzer.pivots)
+            if verdict.unit is not None and pivots in (4, 5) and completion_lines(analyzer, verdict):
+                winners.add((pivots, verdict.unit))
+            if verdict.status == UNREPAIRABLE:
+                unrepairable.add(pivots)
+            fallbacks += verdict.status == REPAIRED and verdict.unit is None
+            full_stores += len(analyzer.fails) >= 20 and late_drops(outcomes) > 0
+            late_lines += late_line_decisions(outcomes)
+        context = f"{case} lane {lane}"
+        assert len(winners) >= units and len({unit for _, unit in winners}) >= min(units, len(UNITS)), context
+        assert {4, 5} <= unrepairable or case == "short", context
+        assert fallbacks > 0 and full_stores >= crowded and late_lines >= lines, context
+
+
+def test_directed_late_winners():
+    for lane in range(LANES):
+        winners = [verdict.unit for _, analyzer, _, verdict in analyzed_regions("directed", lane)
+                   if len(analyzer.pivots) == 3 and verdict.unit and completion_lines(analyzer, verdict) == 2]
+        assert winners[-len(LATE_WINNERS):] == list(LATE_WINNERS), f"directed lane {lane}"

@@ -28,7 +28,7 @@ its figure.
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, commit c598f6d |
 | latency, last fail to result | at most 12 cycles | 9 cycles | bench `test=latency`, commit c598f6d |
 | bench runs | all pass | 12 of 12 at both levels | `make test`, commit 14a2712 |
-| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), control passes | `make test`, commit 14a2712 |
+| mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 90% (18 of 20) | `signoff run signoff/bira_top.toml --only mutants` on the stronger cases |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model` |
 | tile cells | about 24,000 | 34,841 synthesized, 35,231 placed | `tile-synth-1`, `tile-place-1` |
 | tile setup at placement, SS | no worse than -42 ps | -4.2 ps (ideal clocks) | `tile-place-1` |
