@@ -10,6 +10,7 @@ taps and fill.
    :header-rows: 1
 
    * - run
+     - commit
      - level
      - stage reached
      - WNS (ps)
@@ -21,6 +22,7 @@ taps and fill.
      - cell area (um2)
      - record
    * - tile-synth-1
+     - de91807
      - bira_tile
      - synthesis, ``REGIONS = 2``
      - n/a
@@ -32,6 +34,7 @@ taps and fill.
      - 4,518
      - "Choosing REGIONS"
    * - regions-1
+     - 0272463
      - bira_tile
      - bench on RTL, ``REGIONS = 1``
      - n/a
@@ -43,6 +46,7 @@ taps and fill.
      - n/a
      - "Choosing REGIONS"
    * - tile-place-1
+     - de91807
      - bira_tile
      - detailed placement
      - -4.2
@@ -54,6 +58,7 @@ taps and fill.
      - 5,107
      - "First placement of the tile"
    * - top-place-1
+     - 14a2712 flow, de91807 RTL
      - bira_top
      - detailed placement
      - -622 (tile pins), -219 (top)
@@ -65,5 +70,7 @@ taps and fill.
      - 2,237 and 71,027 of tiles
      - "First placement of the top"
 
-The bench figures of commit c598f6d are 9.6038 fails/ns on the workload run and
-a latency of 9 cycles in every uncontended result.
+The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
+workload run and a latency of 9 cycles in every uncontended result. The tile's
+placement picture is runs/bira_tile_place.png and the top's is
+runs/pictures/bira_top_place.png.

@@ -24,7 +24,8 @@ insertion to every tile arc, and the top's worst setup slack of -622 ps and
 hold slack of -757 ps are at the tile pins. Paths inside the top are at
 -219 ps.
 
-The picture shows what the placer did without region constraints. The
+The picture (runs/pictures/bira_top_place.png) shows what the placer did
+without region constraints. The
 counters (blue) fill the south end of the spine, the result buffers (purple)
 and the arbiter (green) sit in the middle of the spine instead of beside the
 output port, and lane-pipe cells (orange) spread into the channels between the

@@ -13,7 +13,7 @@ register port and test control.
 ![bira_tile after placement](runs/bira_tile_place.png)
 
 The picture shows `bira_tile` after detailed placement (run `tile-place-1`
-in runs/README.rst): the two analyzers in blue at the west, the engine in red,
+in runs/README.rst, commit de91807): the two analyzers in blue at the west, the engine in red,
 the dispatch in green and the input stage in orange at the east edge, where
 every pin is.
 
@@ -27,17 +27,17 @@ its figure.
 |---|---|---|---|
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, commit c598f6d |
 | latency, last fail to result | at most 12 cycles | 9 cycles | bench `test=latency`, commit c598f6d |
-| bench runs | all pass | 12 of 12 at both levels | `make test`, commit 14a2712 |
-| mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 90% (18 of 20) | `signoff run signoff/bira_top.toml --only mutants` on the stronger cases |
-| model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model` |
-| tile cells | about 24,000 | 34,841 synthesized, 35,231 placed | `tile-synth-1`, `tile-place-1` |
-| tile setup at placement, SS | no worse than -42 ps | -4.2 ps (ideal clocks) | `tile-place-1` |
-| tile utilization, aspect | 58%, 1:1.3 | 58.02%, 1:1.3007 at floorplan | `tile-place-1` |
-| clock 1.2 GHz, 5% OCV, 25 ps | setup met at SS | not routed yet | pending |
-| hold at SS and FF, func and shift | met | not run yet | pending |
-| SLVT share | at most 32% | 1.2% of placed tile cells | `tile-place-1` |
-| static IR drop, both workloads | 3% at 1.25x power | not run yet | pending |
-| DRC, LVS | clean | not run yet | pending |
+| bench runs | all pass | 12 of 12 at both levels | `signoff run ... --only design,bench` at both levels, commit 216f5af |
+| mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 90% (18 of 20) | `signoff run signoff/bira_top.toml --only mutants`, commit 216f5af |
+| model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
+| tile cells | about 24,000 | 34,841 synthesized, 35,231 placed | `tile-synth-1`, `tile-place-1`, commit de91807 |
+| tile setup at placement, SS | no worse than -42 ps | -4.2 ps (ideal clocks) | `tile-place-1`, commit de91807 |
+| tile utilization, aspect | 58%, 1:1.3 | 58.02%, 1:1.3007 at floorplan | `tile-place-1`, commit de91807 |
+| clock 1.2 GHz, 5% OCV, 25 ps | setup met at SS | not routed yet | none yet, listed in signoff/pending |
+| hold at SS and FF, func and shift | met | not run yet | none yet, listed in signoff/pending |
+| SLVT share | at most 32% | 1.2% of placed tile cells | `tile-place-1`, commit de91807 |
+| static IR drop, both workloads | 3% at 1.25x power | not run yet | none yet, listed in signoff/pending |
+| DRC, LVS | clean | not run yet | none yet, listed in signoff/pending |
 
 ## Using the repository
 
