@@ -117,7 +117,10 @@ address            name     access  domain  contents
 =================  =======  ======  ======  ===========================================
 
 The counters are 32 bits and wrap. A result counts when it is taken at the
-output port, by ``res_lane`` and its status field.
+output port, by ``res_lane`` and its status field. Records and results are
+registered once before they reach the counters, so each counts in the cycle
+after it is taken at its port; that is the cycle meant below by "the cycle it
+counts".
 
 Error responses
 ~~~~~~~~~~~~~~~

@@ -361,7 +361,12 @@ normally.
 Counter reads across the clock domains
 --------------------------------------
 
-The counters live in the core domain. A read of a counter, or a write of the
+The counters live in the core domain. They take each accepted record and
+each taken result from a register of its own, one cycle after the port, since
+a counter's clock gate times its enable against the gate's early clock and the
+ports' budgets of ``fail_valid`` and ``res_ready`` leave no room for that
+within the cycle (the first sign-off run of the top missed setup there by
+292.7 ps at SS). A read of a counter, or a write of the
 counter clear, makes the APB domain register the address and the operation and
 toggle its request. The core synchronizes the toggle with two flip-flops and
 keeps the last value it has seen. In the cycle after it sees a change, it

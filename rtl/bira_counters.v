@@ -5,7 +5,9 @@
 // time, so the three result counters of all lanes share one incrementer each.
 // A change of the synchronized request toggle makes the core copy the addressed
 // counter into the holding register, or clear every counter, and toggle its
-// acknowledge in the cycle after it sees the change.
+// acknowledge in the cycle after it sees the change. Every event is registered
+// before it reaches a clock gate's enable, so it counts in the cycle after it
+// is taken at its port.
 module bira_counters (
   input  wire        clk,
   input  wire        rst_n,
@@ -83,6 +85,28 @@ module bira_counters (
     end
   end
 
+  // Events, registered once: a clock gate's enable is timed against the gate's
+  // early clock, which the port budgets of fail_valid and res_ready leave no
+  // room for within the cycle.
+  reg [7:0] fail_event;
+  reg       result_event;
+  reg [2:0] event_lane;
+  reg [2:0] event_status;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fail_event <= 8'd0;
+      result_event <= 1'b0;
+      event_lane <= 3'd0;
+      event_status <= 3'd0;
+    end else begin
+      fail_event <= fail_accept;
+      result_event <= result_accept;
+      event_lane <= result_lane;
+      event_status <= result_status;
+    end
+  end
+
   // counter banks
   wire         zero = clear | ~rst_n;
   wire [7:0]   result_hit;
@@ -93,8 +117,8 @@ module bira_counters (
   wire [255:0] unrep_all;
   wire [255:0] skips_all;
 
-  wire unrepairable = (result_status != 3'd0) & (result_status < 3'd4);
-  wire skipped = result_status == 3'd4;
+  wire unrepairable = (event_status != 3'd0) & (event_status < 3'd4);
+  wire skipped = event_status == 3'd4;
 
   // shared incrementers of the result counters, with the lane picked by an
   // AND-OR over the one-hot hits, which maps far smaller than an indexed select
@@ -130,7 +154,7 @@ module bira_counters (
       wire        unrep_clk;
       wire        skips_clk;
 
-      assign result_hit[lane] = result_accept & (result_lane == lane);
+      assign result_hit[lane] = result_event & (event_lane == lane);
       assign unrep_hit[lane] = result_hit[lane] & unrepairable;
       assign skip_hit[lane] = result_hit[lane] & skipped;
 
@@ -138,14 +162,14 @@ module bira_counters (
       // keeps the count of its own cycle.
       bira_clock_gate u_fails_gate (
         .clk         (clk),
-        .enable      (fail_accept[lane] | zero),
+        .enable      (fail_event[lane] | zero),
         .test_enable (scan_en),
         .gated_clk   (fails_clk)
       );
 
       always @(posedge fails_clk) begin
         if (zero) begin
-          fails <= {31'd0, fail_accept[lane]};
+          fails <= {31'd0, fail_event[lane]};
         end else begin
           fails <= fails + 32'd1;
         end
