@@ -84,9 +84,9 @@ endef
 SYNTH_SETTINGS     := ^export (DESIGN|VERILOG|SYNTH|ABC|ADDER|ASAP7_USE_VT|CORNER |SDC_FILE|ADDITIONAL)
 FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE)|.*FLOORPLAN|FOOTPRINT|PDN|MACRO|.*ROUTING_LAYER)
 PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN)
-CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN)
+CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT)
 ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR)
-CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl)
+CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl)
 TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl)
 
 # ROUTE_REPAIR = 0 takes the routed database as detailed route left it, without route_repair.tcl.
@@ -100,6 +100,8 @@ define route_rules
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(call stamp,$(1),cts)
 	$$(call orfs,$(1),$$(DONT_USE_CTS),clean_cts)
 	$$(call orfs,$(1),$$(DONT_USE_CTS),do-cts)
+	$$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/shift_hold.tcl) \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold BIRA_SHIFT_SDC=$(abspath constraints/$(1)/shift.sdc))
 
 $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(call stamp,$(1),route)
 	rm -f $(call results,$(1))/5_*

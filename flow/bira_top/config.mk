@@ -76,11 +76,13 @@ export PRE_CTS_TCL            = $(BIRA_FLOW)/scripts/cts_setup.tcl
 export POST_CTS_TCL           = $(BIRA_FLOW)/scripts/tile_balance.tcl
 # The tiles' insertion is added by tile_balance.tcl instead of the tree builder.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 10
+export BIRA_HOLD_BUFFER_PERCENT = 40
 
 # Routing and reports
 # Timing is repaired once on the routed wires (route_repair.tcl) instead of at global route,

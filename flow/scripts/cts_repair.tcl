@@ -21,7 +21,14 @@ set_dont_use [get_lib_cells *_ASAP7_75t_R]
 # pass to its 1,000th (40 minutes), and its later phases made the worst path worse again, so what
 # is left goes to the repair on the routed database.
 repair_timing_helper -setup -repair_tns 0 -max_iterations 200 -skip_last_gasp
-repair_timing_helper -hold
+# The top's clock runs about 840 ps deep to its registers, so the 5% derate alone opens some 80 ps
+# of hold at every port register and tile boundary: the stock cap of 20% more buffers ran out there
+# (RSZ-0060 at 3,611). BIRA_HOLD_BUFFER_PERCENT raises it for a level.
+if {[info exists ::env(BIRA_HOLD_BUFFER_PERCENT)]} {
+  repair_timing_helper -hold -max_buffer_percent $::env(BIRA_HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing_helper -hold
+}
 
 detailed_placement
 check_placement -verbose

@@ -2,14 +2,20 @@
 # The platform's default clock wire is 51 ohm/um, while the tree runs on M4 to M6 and M5 has 19.
 set_wire_rc -clock -layer M5
 
-# Scan clock nets
+# Scan clock nets and the APB clock's port net
 # The flow times the functional mode, in which the scan clocks are held, so the tree builder leaves
 # their nets alone. At the top they run from the north edge to the tiles and the clock muxes, so
-# they are buffered here as plain nets, at most 100 um a stage.
+# they are buffered here as plain nets. apb_pclk has one sink, its clock mux, so the tree builder
+# skips its net (CTS-0041), which crossed the die unbuffered (3.0 ns of slew at its mux in the first
+# sign-off run of the top); its clock is taken off while the net is buffered. Stages are at most
+# 60 um, since 100 um stages left up to 84 ps of slew at the tiles' scan clock pins (TT, limit 60).
 set scan_clocks [get_ports -quiet scan_clk*]
 if {[llength $scan_clocks]} {
   unset_case_analysis $scan_clocks
+  if {[llength [get_clocks -quiet apb_pclk]]} {
+    delete_clock [get_clocks apb_pclk]
+  }
   estimate_parasitics -placement
-  repair_design -max_wire_length 100 -verbose
+  repair_design -max_wire_length 60 -verbose
   read_sdc $::env(BIRA_FLOW_SDC)
 }
