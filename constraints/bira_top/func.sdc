@@ -27,7 +27,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Fail lanes and the core reset
-# The scan ports carry the lane budget here, as they feed and leave registers on clk.
+# The scan ports carry the lane budget as well; their paths are false in this mode (end of file).
 set core [at_mean_arrival clk]
 set lane_inputs [get_ports {fail_valid[*] fail_data[*] scan_in[*]}]
 set lane_outputs [get_ports {fail_ready[*] scan_out[*]}]
@@ -61,9 +61,22 @@ set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # Counter copies and the handshake toggles cross to APB through synchronizers; the copy is bounded to one clk period.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-# Requests and the APB reset cross to the core through synchronizers, bounded to one clk period.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# Requests and the APB reset cross to the core through synchronizers. The counter's address and clear
+# are written with the request toggle and taken by the core in the cycle after the toggle has left
+# its two synchronizer flip-flops, at least two clk periods after they were launched; a toggle's own
+# delay only postpones that. Every path from apb_pclk to clk is therefore bounded to two periods.
+set_max_delay 1666 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so no crossing has a hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Same crossing, the other way.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# Scan ports in function
+# Scan enable is held at 0, so no scan flip-flop takes its scan input: sign-off's equivalence check,
+# which compares the layout with the RTL (which has no scan path) at scan_en = 0, shows that no
+# register or functional output depends on scan_in. scan_out carries chain data that only the
+# tester reads in shift. The paths are timed in shift and capture, where the hold delay that shift
+# needs on the tiles' scan inputs (flow/scripts/shift_hold.tcl) would break a functional budget.
+set_false_path -from [get_ports scan_in*]
+# Same ports, the outputs.
+set_false_path -to [get_ports scan_out*]
