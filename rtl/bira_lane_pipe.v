@@ -23,7 +23,8 @@ module bira_lane_pipe (
 
   // port stage
   bira_skid_buffer #(
-    .WIDTH (24)
+    .WIDTH (24),
+    .GATED (0)
   ) u_port_stage (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -38,7 +39,8 @@ module bira_lane_pipe (
 
   // spine stage
   bira_skid_buffer #(
-    .WIDTH (24)
+    .WIDTH (24),
+    .GATED (0)
   ) u_spine_stage (
     .clk       (clk),
     .rst_n     (rst_n),

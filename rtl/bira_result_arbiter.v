@@ -58,7 +58,8 @@ module bira_result_arbiter (
   end
 
   bira_skid_buffer #(
-    .WIDTH (67)
+    .WIDTH (67),
+    .GATED (0)
   ) u_output_stage (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -12,7 +12,8 @@ module bira_result_buffer (
 );
 
   bira_skid_buffer #(
-    .WIDTH (64)
+    .WIDTH (64),
+    .GATED (0)
   ) u_stage (
     .clk       (clk),
     .rst_n     (rst_n),
