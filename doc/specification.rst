@@ -257,13 +257,6 @@ Every stage between two registers is a valid/ready stage with a registered
 ready, built as a two-entry skid buffer. A record passes through an empty stage
 in one cycle. A stage that is full holds its data, and ``fail_ready`` at the
 port falls once every stage between the port and the stalled point is full.
-The tiles' stages clock their data registers through clock gates. The top's
-stages face a port or a tile on one side, and hold their data with an enable in
-front of the flip-flops instead: a gate's enable is timed against the gate's
-clock, about 280 ps ahead of the flip-flops at the top, and an enable that
-follows ``fail_valid``, ``res_ready`` or a tile's valid or ready missed setup
-by up to 160 ps after the top's clock tree (run record "Second route of the
-top").
 
 Throughput and stalls
 ---------------------

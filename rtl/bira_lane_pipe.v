@@ -23,8 +23,7 @@ module bira_lane_pipe (
 
   // port stage
   bira_skid_buffer #(
-    .WIDTH (24),
-    .GATED (0)
+    .WIDTH (24)
   ) u_port_stage (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -39,8 +38,7 @@ module bira_lane_pipe (
 
   // spine stage
   bira_skid_buffer #(
-    .WIDTH (24),
-    .GATED (0)
+    .WIDTH (24)
   ) u_spine_stage (
     .clk       (clk),
     .rst_n     (rst_n),

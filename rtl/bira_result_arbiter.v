@@ -58,8 +58,7 @@ module bira_result_arbiter (
   end
 
   bira_skid_buffer #(
-    .WIDTH (67),
-    .GATED (0)
+    .WIDTH (67)
   ) u_output_stage (
     .clk       (clk),
     .rst_n     (rst_n),

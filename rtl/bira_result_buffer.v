@@ -12,8 +12,7 @@ module bira_result_buffer (
 );
 
   bira_skid_buffer #(
-    .WIDTH (64),
-    .GATED (0)
+    .WIDTH (64)
   ) u_stage (
     .clk       (clk),
     .rst_n     (rst_n),

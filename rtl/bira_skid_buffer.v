@@ -1,13 +1,6 @@
 // Two-entry valid/ready stage with registered ready
-//
-// GATED = 1 clocks each data register through its own clock gate. GATED = 0
-// holds them with an enable in front of the flip-flops instead: a gate's enable
-// is timed against the gate's clock, which arrives well before the flip-flops',
-// and a stage whose valid or ready comes from a port or a tile has no room for
-// that within the cycle.
 module bira_skid_buffer #(
-  parameter WIDTH = 24,
-  parameter GATED = 1
+  parameter WIDTH = 24
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -39,49 +32,33 @@ module bira_skid_buffer #(
     end
   end
 
-  // data registers
+  // data registers, each behind its own gate
   wire load_main = (out_fire | ~main_valid) & (skid_valid | in_fire);
   wire load_skid = in_fire & main_valid & ~out_ready;
+  wire main_clk;
+  wire skid_clk;
 
-  generate
-    if (GATED) begin : g_gated
-      // each behind its own gate
-      wire main_clk;
-      wire skid_clk;
+  bira_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (load_main),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
 
-      bira_clock_gate u_main_gate (
-        .clk         (clk),
-        .enable      (load_main),
-        .test_enable (scan_en),
-        .gated_clk   (main_clk)
-      );
+  bira_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (load_skid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
 
-      bira_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (load_skid),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-      );
+  always @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
 
-      always @(posedge main_clk) begin
-        main_data <= skid_valid ? skid_data : in_data;
-      end
-
-      always @(posedge skid_clk) begin
-        skid_data <= in_data;
-      end
-    end else begin : g_enabled
-      // each held by its enable; scan_en has no use here
-      always @(posedge clk) begin
-        if (load_main) begin
-          main_data <= skid_valid ? skid_data : in_data;
-        end
-        if (load_skid) begin
-          skid_data <= in_data;
-        end
-      end
-    end
-  endgenerate
+  always @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
 
   // ports closed while the stage is in reset
   assign in_ready = ~skid_valid & rst_n;
