@@ -19,6 +19,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Cells before this step: only cells added here move when they are legalized
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
+
 # Mean clock arrival over the pins that the clock reaches (pins without an arrival are left out)
 proc mean_arrival {pins} {
   set total 0.0
@@ -75,10 +81,6 @@ puts $out [format "before: shift hold WNS %.1f ps, setup WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 close $out
 
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [[$inst getMaster] getName]
-}
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -verbose
 
