@@ -117,6 +117,54 @@ taps and fill.
      - not read
      - not read
      - "First route of the top and its sign-off run"
+   * - tile-route-1
+     - 8901687 flow, runs at a6350b9
+     - bira_tile
+     - detailed route, two passes; views; sign-off, both workloads
+     - -162 (sign-off, SS)
+     - -276,800 (2,993 endpoints)
+     - -350.1 SS (scan inputs behind a delay chain)
+     - 0 at global route
+     - 7,945 router markers
+     - 30,424 (buffers and ties aside)
+     - 5,395.9
+     - "Route of the tile and its whole sign-off runs"
+   * - tile-cts-A
+     - scratch, from tile-place-2
+     - bira_tile
+     - clock tree with ``-no_insertion_delay``, not routed
+     - -38.99
+     - -13,241.8
+     - -19.97
+     - not routed
+     - not run
+     - not read
+     - not read
+     - "Route of the tile and its whole sign-off runs"
+   * - top-cts-3
+     - fde4c4f (reverted)
+     - bira_top
+     - clock tree, stages held by enables
+     - -140.5
+     - not read (1,396 endpoints)
+     - not read
+     - not routed
+     - not run
+     - not read
+     - not read
+     - "Second route of the top and its sign-off runs"
+   * - top-route-2
+     - 6b260dc
+     - bira_top
+     - detailed route, one pass; sign-off, both workloads
+     - -146.5 (sign-off, SS)
+     - -2,959 (91 endpoints)
+     - -74.3 func SS, -101.0 shift SS
+     - 0 at global route
+     - 5,362 router markers
+     - 17,526 and 8 tiles
+     - not read
+     - "Second route of the top and its sign-off runs"
 
 The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
 workload run and a latency of 9 cycles in every uncontended result. The tile's
@@ -127,3 +175,5 @@ Records of this pass: "Clock tree of the tile" (tile-cts-1.rst), "Clock tree
 of the top" (top-cts-1.rst), "First route of the top and its sign-off run"
 (top-route-1.rst), "First power estimate and the top's straps"
 (power-estimate-1.rst) and "First scan shift simulation" (scan-sim-1.rst).
+Later: "Route of the tile and its whole sign-off runs" (tile-route-1.rst) and
+"Second route of the top and its sign-off runs" (top-route-2.rst).

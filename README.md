@@ -12,38 +12,41 @@ register port and test control.
 
 ![bira_top after routing](runs/pictures/bira_top_route.png)
 
-The picture shows `bira_top` after its first detailed route (record
-"First route of the top and its sign-off run" in runs/, routed from commit
-ce6dd29): eight tiles in two columns, the top's logic in the spine and the
+The picture shows `bira_top` after its second detailed route (record "Second
+route of the top and its sign-off runs" in runs/, from the flow's final report
+of that run): eight tiles in two columns, the top's logic in the spine and the
 south band, and the router's remaining markers (white) along the spine. The
-placed tile is runs/bira_tile_place.png and the placed top
-runs/pictures/bira_top_place.png.
+routed tile is runs/pictures/bira_tile_route.png, the placed tile
+runs/bira_tile_place.png and the placed top runs/pictures/bira_top_place.png.
 
 ## Status
 
-The design is **not signed off**. This pass took both levels through their
-clock trees and the top through routing to a first whole `signoff run`
-(functional workload). The tile's routing was not finished in the pass, so
-the tile has no whole sign-off run yet, and the top's run used the tile's
-views from its clock tree. signoff/pending lists every open item with its
-figure.
+The design is **not signed off**. In this pass both levels have a routed
+database and a GDS (the top's merges the tile's), and each has a whole
+`signoff run` for the functional workload and for random-fill shift, every
+mode judged in each. Both routes were stopped early (the tile after two router
+passes, the top after one), so routing, DRC and LVS fail on the router's
+markers, and timing misses remain at both levels. RTL freeze is not declared:
+the top's port-facing stages still call for an RTL change. signoff/pending
+lists every open item with its figure.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, commit c598f6d |
-| latency, last fail to result | at most 12 cycles | 9 cycles | bench `test=latency`, commit c598f6d |
-| bench runs | all pass | 12 of 12 at both levels | `signoff run ... --only lock,design,bench`, commit 6ec2203 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | `signoff run signoff/bira_top.toml --only mutants`, commit 6ec2203 |
+| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload` in the top's sign-off run at commit 6b260dc |
+| latency, last fail to result | at most 12 cycles | 9 cycles | same runs |
+| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels, both workloads | whole sign-off runs: tile at commit a6350b9 (figures in bc0ebec), top at 6b260dc |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile cells | about 24,000 | 34,841 synthesized, 35,231 placed | `tile-synth-1`, `tile-place-1`, commit de91807 |
-| tile setup after the clock tree, SS | met | -31.13 ps, 828 endpoints | record "Clock tree of the tile", commit add71e4 |
-| tile utilization, aspect | 58%, 1:1.3 | 57.96%, 1:1.3009 at floorplan | place checks, commit add71e4 |
-| top setup, SS, func | met | -292.7 ps (counters' gate enables) | `signoff run signoff/bira_top.toml`, record "First route of the top" |
-| top hold, FF, func and shift | met | -13.1 ps func, -240.3 ps shift (SS) | same run |
-| SLVT share | at most 32% | 1.2% of placed tile cells | `tile-place-1`, commit de91807; the script on final netlists not run yet |
-| power estimate at placement | sizes the straps | 86.5 mW func, 40.3 mW shift | record "First power estimate" |
-| static IR drop, both workloads | 3% at 1.25x power | not judged: the tile has no GDS yet | listed in signoff/pending |
-| DRC, LVS | clean | not run: no GDS yet | listed in signoff/pending |
+| tile cells | about 24,000 | 30,424 at sign-off, buffers and ties aside | `bira_tile-workload` sign-off run, record "Route of the tile" |
+| tile setup / hold, SS | met | -162 ps (2,993 endpoints) / -350 ps | same run; signoff/pending `bira_tile:slack` |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.436 mW func, 8.394 mW shift; 0.109% and 0.069% | `bira_tile-workload`, `bira_tile-shift` runs |
+| top setup, SS, func | met | -146.5 ps (91 endpoints, port-facing stage gates) | `bira_top-workload` run, record "Second route of the top" |
+| top hold, func and shift | met | -74.3 ps func SS, -101 ps shift SS | same run |
+| clock port skew, top | at most 41.65 ps | 86.5 ps (94 of 479 port registers) | same run; signoff/pending `bira_top:clocks` |
+| SLVT share | at most 32% | 3.31% (tile), 3.31% (top with tiles) | scripts/check_slvt.py on both final netlists of these runs |
+| scan shift simulation | every chain | 18 of 18 chains | scripts/scan_sim.py on the routed netlists, record "Second route of the top" |
+| flat timing | run in every mode | func SS -227.3 ps setup, -350.1 ps hold; shift SS -223.1 ps setup | scripts/flat_timing.sh on the routed levels, record "Second route of the top" |
+| static IR drop, top | 1.8% from the bumps | 0.48% at 32.5 mW (workload), 0.60% at 71.5 mW (shift) | `bira_top-workload`, `bira_top-shift` runs, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| DRC, LVS | clean | fail on the router's markers at both levels | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
 
 ## Using the repository
 
