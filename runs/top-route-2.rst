@@ -94,6 +94,10 @@ with the pending list of the run's start:
     drc       16 rules at the markers, M4.AUX.3 (252) and V4.S.1-2-3 (245) the largest
     lvs       290 shorts; levels: the tile's own report says FAIL
 
+The random-fill shift run (``-D workload=shift -D power_mode=shift``) ended
+with the same verdict and the same failing and open checks: 19 passed,
+mutants passing with the same survivors.
+
 The first-route misses that this pass set out to remove: the counters' gate
 enables (-292.7 ps) are gone, shift hold at the tiles' scan inputs went from
 -240.3 ps to within the -101 ps above (now on chain paths into the APB read
