@@ -155,9 +155,10 @@ session a mode and corner):
     func   fast     +61.8 ps   -194.8 ps  +252.9 / +61.8 / +356.9                   -194.8 / -46.7 / +0.8
     shift  slow    -223.1 ps   -350.1 ps  +2349.6 / -223.1 / +584.6                 -350.1 / -100.1 / -0.3
     shift  fast    +109.9 ps   -194.8 ps  +2613.9 / +109.9 / +851.0                 -194.8 / -46.7 / +10.4
+    capture slow   -219.5 ps  -350.1 ps  +2353.2 / -219.5 / +584.6                 -350.1 / -100.1 / -13.8
+    capture fast   +112.0 ps  -194.8 ps  +2616.0 / +112.0 / +851.0                 -194.8 / -46.7 / +10.4
 
-Capture mode was still running when this record was written; its reports are
-not read here.
+Every session ended with a miss (status 1 in build/flat_timing).
 
 Flat, the top's worst setup path is the same port stage gate as at sign-off,
 81 ps worse (-227.3 against -146.5 ps); the difference was not traced in

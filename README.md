@@ -44,7 +44,7 @@ lists every open item with its figure.
 | clock port skew, top | at most 41.65 ps | 86.5 ps (94 of 479 port registers) | same run; signoff/pending `bira_top:clocks` |
 | SLVT share | at most 32% | 3.31% (tile), 3.31% (top with tiles) | scripts/check_slvt.py on both final netlists of these runs |
 | scan shift simulation | every chain | 18 of 18 chains | scripts/scan_sim.py on the routed netlists, record "Second route of the top" |
-| flat timing | run in every mode | func SS -227.3 ps setup, -350.1 ps hold; shift SS -223.1 ps setup | scripts/flat_timing.sh on the routed levels, record "Second route of the top" |
+| flat timing | run in every mode | func SS -227.3 ps setup, -350.1 ps hold; shift SS -223.1, capture SS -219.5 ps setup | scripts/flat_timing.sh on the routed levels, record "Second route of the top" |
 | static IR drop, top | 1.8% from the bumps | 0.48% at 32.5 mW (workload), 0.60% at 71.5 mW (shift) | `bira_top-workload`, `bira_top-shift` runs, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
 | DRC, LVS | clean | fail on the router's markers at both levels | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
 
