@@ -51,9 +51,9 @@ export BIRA_SCAN_CHAINS = 0 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
 
 # Placement
-# The routed tile was congested in its middle with free edges at 0.10 above the utilization,
-# so cells are spread nearly evenly.
-export PLACE_DENSITY_LB_ADDON = 0.04
+# 0.10 above the utilization. A nearly even spread (0.04) cost 67 ps of setup at the tree and
+# left the layers' usage at global route as it was (run record "Third route of both levels").
+export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/scan_enable_net.tcl

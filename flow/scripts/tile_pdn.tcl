@@ -8,9 +8,13 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap pitches in rows: M5 every 8 rows (2.16 um), M6 every 16 (4.32 um)
+# Strap pitches in rows: M5 and M6 every 16 rows (4.32 um).
+# Each M5 strap reaches the M2 rails through a via stack at every rail it crosses, and each stack's
+# M3 and M4 pads block four M3 tracks. With M5 every 8 rows (2.16 um) the tile's two-pass route
+# ended with 1,767 spacing markers between signal wires and those M3 pads, a quarter of its 7,308
+# (run record "Fourth route of both levels"), and its IR drop was 0.127% of the 0.6% that a tile has.
 set row_height 0.27
-set m5_pitch [expr {8 * $row_height}]
+set m5_pitch [expr {16 * $row_height}]
 set m6_pitch [expr {16 * $row_height}]
 
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
