@@ -5,30 +5,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 # Libraries
-# A clock gate held open by SE (shift mode) passes no rising edge in OpenSTA, because the condition
-# on its falling arc disables the default arc, and every register behind it would read as
-# unclocked. The check reads a copy of the sequential Liberty without that condition.
-proc timing_view {lib} {
-  if {[file extension $lib] ne ".lib"} { return $lib }
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-  if {![regsub -all $pattern $text {\1} text]} { return $lib }
-  file mkdir $::env(OBJECTS_DIR)/liberty
-  set copy $::env(OBJECTS_DIR)/liberty/[file tail $lib]
-  set file [open $copy w]
-  puts -nonewline $file $text
-  close $file
-  return $copy
-}
-
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner [timing_view $lib]
-  }
-}
+source [file join [file dirname [info script]] timing_view.tcl]
 set stage [expr {[info exists ::env(BIRA_CHECK_DB)] ? $::env(BIRA_CHECK_DB) : "3_place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 

@@ -32,7 +32,20 @@ if {[llength $scan_clocks]} {
       -location [list $x $y] -buffer_name test_mode_port_buffer -net_name test_mode_port_net
   }
 
+  # The APB clock's own nets are left to the tree builder. As plain nets the repair split the read
+  # data registers' gated net into three tiers, which the tree builder then built as nested trees,
+  # and in shift those registers trailed scan_clk0's mean by 288 ps at SS (sign-off limit 250).
+  set apb_clock_nets [get_nets -quiet -of_objects \
+    [get_pins -quiet {u_test_ctrl/u_apb_clock_mux/u_select/Y u_apb_regs/*/u_icg/GCLK}]]
+  if {[llength $apb_clock_nets]} {
+    set_dont_touch $apb_clock_nets
+  }
+
   estimate_parasitics -placement
   repair_design -max_wire_length 60 -verbose
+  if {[llength $apb_clock_nets]} {
+    puts "APB clock nets kept from the repair: [join [lsort [lmap net $apb_clock_nets {get_full_name $net}]] {, }]"
+    unset_dont_touch $apb_clock_nets
+  }
   read_sdc $::env(BIRA_FLOW_SDC)
 }

@@ -19,7 +19,7 @@ if {$mode eq "func"} {
 }
 
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] timing_view.tcl]
 read_db $::env(RESULTS_DIR)/$from
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -89,8 +89,11 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Nets on new, resized or moved cells lose their wires and are routed again
-set nets {}
+# Every signal net loses its wires and is routed again from the guides: those of the unchanged nets
+# as global route left them, those of the changed nets from the incremental global route. Detailed
+# routing of only the changed nets into the existing wiring reported 398,287 markers on the top's
+# one-pass route (run record "Third route of both levels").
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -99,21 +102,26 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+      dict set changed [$net getName] 1
     }
   }
 }
-foreach net [dict values $nets] {
+puts "Changed nets: [dict size $changed]"
+global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "Rerouting [dict size $nets] nets"
-global_route -end_incremental
+puts "Rerouting $rerouted nets"
 
-# The changed nets are routed in the same number of passes as the first route, since a route that
-# was stopped early keeps its markers and the router would work on them for every pass it has.
+# The nets are routed in the same number of passes as the first route.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

@@ -8,7 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] timing_view.tcl]
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set block [ord::get_db_block]
 
@@ -49,6 +49,9 @@ proc mean_arrival {pins} {
 # 98 ps in the first sign-off run of the top. A chain at the root of the APB tree brings the APB
 # registers to the others' mean arrival, measured here in shift. In function the APB clock is
 # asynchronous to clk and its budgets count from its own registers, which the chain moves together.
+# A chain only delays, so an APB register later than the limit below is an error of the tree
+# itself. Sign-off holds the port registers within 250 ps of the mean (5% of the period), and the
+# routed tree has read up to 30 ps off these placement estimates.
 set apb_mux [get_pins -quiet u_test_ctrl/u_apb_clock_mux/u_select/Y]
 if {[llength $apb_mux]} {
   set apb_pins {}
@@ -72,8 +75,23 @@ if {[llength $apb_mux]} {
     estimate_parasitics -placement
     sta::delays_invalid
   }
+
+  set mean [mean_arrival [concat $apb_pins $core_pins]]
+  set latest [lindex $apb_pins 0]
+  foreach pin $apb_pins {
+    if {[get_property $pin arrival_max_rise] > [get_property $latest arrival_max_rise]} {
+      set latest $pin
+    }
+  }
+  set offset [expr {[get_property $latest arrival_max_rise] - $mean}]
   puts [format "APB balance in shift: %d APB registers at %.1f ps, %d others at %.1f ps, %d buffers" \
     [llength $apb_pins] [mean_arrival $apb_pins] [llength $core_pins] [mean_arrival $core_pins] $added]
+  puts [format "APB balance in shift: latest %s at %+.1f ps from the mean of %.1f ps" \
+    [get_full_name $latest] $offset $mean]
+  if {$offset > 200.0} {
+    error [format "APB register %s trails scan_clk0's mean by %.1f ps (at most 200)" \
+      [get_full_name $latest] $offset]
+  }
 }
 
 set report $::env(REPORTS_DIR)/4_shift_hold.rpt
