@@ -338,7 +338,9 @@ Edges are counted on ``clk``. Edge 0 is the first rising edge that samples
   edge on which a record or a result can transfer.
 * Edge 2 resets the top's core logic and edge 4 resets the tiles. Records and
   results in flight are lost, and every analyzer, skip mark and counter is
-  cleared.
+  cleared. The counters clear at edge 3, from a copy of the reset registered
+  beside their clock gates. No read can see this, because the core's ready
+  flag is low from edge 2.
 * The APB domain keeps working. A read of a core register that is waiting when
   the APB domain sees the core reset ends with ``apb_pslverr``. A read of a
   core register that starts while the APB domain sees the core in reset ends

@@ -108,7 +108,6 @@ module bira_counters (
   end
 
   // counter banks
-  wire         zero = clear | ~rst_n;
   wire [7:0]   result_hit;
   wire [7:0]   unrep_hit;
   wire [7:0]   skip_hit;
@@ -153,6 +152,19 @@ module bira_counters (
       wire        results_clk;
       wire        unrep_clk;
       wire        skips_clk;
+
+      // The counters clear one cycle after the core reset, from a flop of
+      // their own beside the lane's gates. The synchronizer also drives the
+      // ports, so its clock is balanced late, and its fanout left no time for
+      // the gate enables. Events keep rst_n, so no count is lost or gained.
+      reg lane_running;
+
+      (* keep *)
+      always @(posedge clk) begin
+        lane_running <= rst_n;
+      end
+
+      wire zero = clear | ~lane_running;
 
       assign result_hit[lane] = result_event & (event_lane == lane);
       assign unrep_hit[lane] = result_hit[lane] & unrepairable;
