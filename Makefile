@@ -86,7 +86,7 @@ FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE)|.*FLOORPLAN|FOOTPRIN
 PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN)
 CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE)
 ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR)
-CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl)
+CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl timing_view.tcl)
 TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl port_balance.tcl)
 
 # ROUTE_REPAIR = 1 repairs timing on the routed database (route_repair.tcl). It is off by default:
@@ -139,7 +139,7 @@ $(eval $(call stage_stamp,bira_tile,floorplan,$(addprefix flow/scripts/,tile_die
 $(eval $(call stage_stamp,bira_tile,place,$(COMMON_PLACE_HOOKS),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,cts,$(CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
 
 .PHONY: synth-tile floorplan-tile gp-tile place-tile image-tile abstract-tile cts-tile grt-tile route-tile final-tile views-tile
 synth-tile: $(TILE_REPORTS)/synth_cells_by_unit.rpt
@@ -218,7 +218,7 @@ $(eval $(call stage_stamp,bira_top,floorplan,$(addprefix flow/scripts/,top_die.t
 $(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) flow/scripts/top_release_regions.tcl,$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,cts,$(TOP_CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/port_balance.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
 
 .PHONY: synth-top floorplan-top place-top image-top cts-top grt-top route-top final-top
 synth-top: $(TOP_RESULTS)/1_synth.odb
@@ -267,6 +267,10 @@ $(TOP_REPORTS)/3_place.png: $(TOP_RESULTS)/3_place.odb flow/scripts/place_image.
 	$${PYTHON_EXE:-python3} flow/scripts/place_image.py $(TOP_REPORTS)/3_place_boxes.txt $@
 
 $(eval $(call route_rules,bira_top))
+
+# The tree balance and the hold repair read the tile's views, so the top's tree is built again
+# whenever they change (the routed tile's views give 75 ps more insertion than its tree's).
+$(TOP_RESULTS)/4_cts.odb: $(TILE_RESULTS)/bira_tile_slow.lib $(TILE_RESULTS)/bira_tile_fast.lib
 
 # ---- both levels ----------------------------------------------------------
 

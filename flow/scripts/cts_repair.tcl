@@ -21,6 +21,33 @@ report_tns > $::env(REPORTS_DIR)/4_cts_tree_tns.rpt
 report_wns >> $::env(REPORTS_DIR)/4_cts_tree_tns.rpt
 
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
+
+# At a level with tiles the tree stays as built and balanced during the repair. Setup repair swapped
+# the top's core clock trunk (its mux and six buffers) to SLVT, which brought the top's registers
+# about 100 ps closer to the tiles' clock pins than tile_balance.tcl had set them, and the spine
+# stages missed hold into the tiles' inputs by 62.1 ps at SS on the routed top.
+set tree {}
+set tiles [get_cells -quiet -hierarchical -filter "ref_name == bira_tile"]
+foreach inst [expr {[llength $tiles] ? [sta::network_leaf_instances] : {}}] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch]} {
+    continue
+  }
+  set pins [$inst pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[sta::pin_direction $pin] eq "output" && [sta::is_clock $pin]} {
+      lappend tree $db_inst
+      break
+    }
+  }
+  $pins finish
+}
+foreach db_inst $tree {
+  $db_inst setDoNotTouch 1
+}
+puts "Clock tree cells kept out of the repair: [llength $tree]"
+
 # Setup repair is bounded to the worst paths. On the tile it held about -30 ps from its 100th
 # pass to its 1,000th (40 minutes), and its later phases made the worst path worse again, so what
 # is left goes to the repair on the routed database.
@@ -32,6 +59,9 @@ if {[info exists ::env(BIRA_HOLD_BUFFER_PERCENT)]} {
   repair_timing_helper -hold -max_buffer_percent $::env(BIRA_HOLD_BUFFER_PERCENT)
 } else {
   repair_timing_helper -hold
+}
+foreach db_inst $tree {
+  $db_inst setDoNotTouch 0
 }
 
 detailed_placement
