@@ -50,6 +50,30 @@ proc idle {name} {
   expr {$slack ne "" && abs($slack) < 1e20}
 }
 
+# A pin whose every start point is an input port under the file's own set_false_path -from (the
+# scan inputs in function) is unconstrained by that written exception, not by an omission.
+set false_from {}
+set file [open $sdc]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*set_false_path\s+-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]\s*$} $line -> patterns]} {
+    lappend false_from {*}$patterns
+  }
+}
+close $file
+proc excepted {name} {
+  if {![llength $::false_from]} { return 0 }
+  set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
+  if {![llength $starts]} { return 0 }
+  foreach start $starts {
+    if {![$start is_top_level_port]} { return 0 }
+    set port [get_full_name $start]
+    if {![llength [lmap pattern $::false_from { expr {[string match $pattern $port] ? 1 : [continue]} }]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 utl::teeStringBegin
@@ -71,7 +95,7 @@ foreach line [split $messages \n] {
 dict for {kind count} $counts {
   set items [dict get $findings $kind]
   if {[regexp {unconstrained endpoint|unclocked register} $kind] && [llength $items] == $count} {
-    set items [lmap item $items { expr {[idle $item] ? [continue] : $item} }]
+    set items [lmap item $items { expr {[idle $item] || [excepted $item] ? [continue] : $item} }]
     set count [llength $items]
   }
   if {$count} {
