@@ -89,10 +89,10 @@ ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR)
 CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl timing_view.tcl)
 TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl port_balance.tcl)
 
-# ROUTE_REPAIR = 1 repairs timing on the routed database (route_repair.tcl). It is off by default:
-# on the top's one-pass route its incremental detailed route reported 398,287 markers at 60% of
-# its first pass, so the repaired nets do not yet route back into the existing wiring.
-ROUTE_REPAIR ?= 0
+# Timing repair on the routed database (route_repair.tcl), by level. It routes every net again, so
+# it doubles detailed routing: the top has it, the tile, whose route takes over an hour, does not.
+ROUTE_REPAIR_bira_top  ?= 1
+ROUTE_REPAIR_bira_tile ?= 0
 
 # Routing to GDS of a level: global route, detailed route with fill cells, timing repair on the
 # routed database (route_repair.tcl), final report and GDS. Each step starts from the database
@@ -113,7 +113,7 @@ $(call results,$(1))/5_3_fillcell.odb: $(call results,$(1))/5_1_grt.odb
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_2_route do-5_3_fillcell)
 
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_3_fillcell.odb $(call stamp,$(1),repair)
-ifeq ($(ROUTE_REPAIR),1)
+ifeq ($(ROUTE_REPAIR_$(1)),1)
 	for mode in func shift; do \
 	  $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) \
 	    RUN_LOG_NAME_STEM=5_4_route_repair_$$$$mode BIRA_REPAIR_MODE=$$$$mode \

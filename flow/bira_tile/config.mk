@@ -78,8 +78,11 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 15
 
 # Routing and reports
-# Timing is repaired once on the routed wires (route_repair.tcl) instead of at global route,
-# where the stock repair over every failing endpoint did not converge on the tile.
+# The stock repair at global route over every failing endpoint did not converge on the tile. The
+# repair on the routed wires (route_repair.tcl) routes every net again, which would double the
+# tile's route, so it is off for the tile (ROUTE_REPAIR_bira_tile in the Makefile).
 export SKIP_INCREMENTAL_REPAIR = 1
+# Three router passes, about 75 minutes on 12 threads
+export DETAILED_ROUTE_END_ITERATION = 2
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1

@@ -89,47 +89,44 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
+# Cells that the repair added, resized or moved
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "Cells added, resized or moved: $changed"
+global_route -end_incremental
+
 # Every signal net loses its wires and is routed again from the guides: those of the unchanged nets
 # as global route left them, those of the changed nets from the incremental global route. Detailed
 # routing of only the changed nets into the existing wiring reported 398,287 markers on the top's
-# one-pass route (run record "Third route of both levels").
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
+# one-pass route (run record "Third route of both levels"). With no cell changed the wiring stays.
+if {$changed} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-}
-puts "Changed nets: [dict size $changed]"
-global_route -end_incremental
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "Rerouting $rerouted nets"
+  puts "Rerouting $rerouted nets"
 
-# The nets are routed in the same number of passes as the first route.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty BIRA_REPAIR_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(BIRA_REPAIR_ROUTE_END_ITERATION)
+  }
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
 }
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect
