@@ -68,7 +68,9 @@ Other targets: `make cases` regenerates the bench's cases from the model.
 `make place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile` and
 `views-tile` build the tile stage by stage, and the same `-top` targets the
 top. A stage runs again when the content of its scripts or settings changes.
-`ROUTE_REPAIR=1` adds the repair on the routed wires, which does not work yet. `make
+The top's route is repaired on its routed wires (flow/scripts/route_repair.tcl),
+which routes every net again; `ROUTE_REPAIR_bira_tile=1` adds the same to the
+tile. `make
 power-estimate` estimates both placed levels, `make stil` writes
 dft/bira_top.stil from the chain reports, and `make signoff`
 (scripts/signoff.sh) rebuilds both levels to GDS and runs the command at both
