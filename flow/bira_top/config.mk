@@ -90,9 +90,9 @@ export BIRA_PORT_BALANCE = 1
 # Timing is repaired once on the routed wires (route_repair.tcl) instead of at global route,
 # where the stock repair over every failing endpoint did not converge on the tile.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Two router passes feed the extraction for the repair, which routes every net again in three.
-export DETAILED_ROUTE_END_ITERATION     = 1
-export BIRA_REPAIR_ROUTE_END_ITERATION  = 2
+# One router pass feeds the extraction for the repair, which routes every net again in two.
+export DETAILED_ROUTE_END_ITERATION     = 0
+export BIRA_REPAIR_ROUTE_END_ITERATION  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(BIRA_FLOW)/scripts/final_rc.tcl
