@@ -483,7 +483,9 @@ end and the result toward the north. The analyzers sit in the south half
 beside the input stage, and the engine fills the north half between the
 closing register and the result stage, so the match-flag array fans out inside
 one part of the tile. Tile signals use M2 to M6. The tile grid is M1 and M2
-rails with M5 and M6 straps, and its supply pins are the M6 straps.
+rails with M5 and M6 straps in VDD and VSS pairs every 4.32 um (16 rows), and
+its supply pins are the M6 straps. M5 straps every 8 rows left a quarter of
+the tile's router markers at the M3 pads of their via stacks down to M2.
 
 The top is a two-column, four-row array of tiles with a vertical spine between
 the columns. West column tiles are placed R0 and east column tiles MY, so both
