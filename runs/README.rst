@@ -226,3 +226,6 @@ of the top" (top-cts-1.rst), "First route of the top and its sign-off run"
 Later: "Route of the tile and its whole sign-off runs" (tile-route-1.rst) and
 "Second route of the top and its sign-off runs" (top-route-2.rst).
 The third pass: "Third route of both levels" (route-3.rst).
+The fourth pass: "Fourth route of both levels" (route-4.rst). Its tile run is
+the `bira_tile-workload` row of runs/signoff.csv written on 2026-12-23; the
+top has no sign-off run on that route.

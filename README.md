@@ -21,15 +21,15 @@ tile runs/bira_tile_place.png and the placed top runs/pictures/bira_top_place.pn
 
 ## Status
 
-The design is **not signed off**. In the third pass both levels were built
-again from synthesis (RTL of commit e54f754, flow of commit 0391eff) to a
-routed database and a GDS (the top's merges the tile's), and each had a whole
-`signoff run` for the functional workload. Both routes were again stopped
-early (the tile after two router passes, the top after one), so routing, DRC
-and LVS fail on the router's markers, and timing misses remain at both
-levels. The repair on the routed wires does not work yet (signoff/pending
-`route_repair`), so neither route was repaired after detailed routing. RTL
-freeze is not declared. signoff/pending lists every open item with its figure.
+The design is **not signed off**. In the fourth pass the tile was routed
+again with half as many grid via stacks (three router passes, 5,050 markers)
+and had a whole `signoff run` (SIGNOFF OPEN, 20 checks passed, record "Fourth
+route of both levels"). The top was rebuilt with RTL 4ea926e and the tree and
+shift fixes of that record and repaired on its routed wires, but its GDS and
+sign-off run were not finished in this pass, so the top's figures below are
+still those of the third pass. RTL freeze is not declared: the tile misses
+setup by about 140 ps, and its next RTL change (a compare stage) is described
+in that record. signoff/pending lists every open item with its figure.
 
 | target | specified | measured | run |
 |---|---|---|---|
@@ -38,12 +38,12 @@ freeze is not declared. signoff/pending lists every open item with its figure.
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels | `bira_tile-workload` and `bira_top-workload` runs of the third pass |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile cells | about 24,000 | 30,228 logic cells at sign-off (34,303 synthesized) | `bira_tile-workload` run, record "Third route of both levels" |
-| tile setup / hold, SS | met | -126.8 ps (3,054 endpoints) / met (+4.6 ps) | same run; signoff/pending `bira_tile:slack` |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.296 mW func, 8.368 mW shift; 0.127% and 0.057% | `bira_tile-workload` run; shift: `--only power,ir` on the same layout |
+| tile setup / hold, SS | met | -140.7 ps (3,031 endpoints) / met (+6.3 ps) | `bira_tile-workload` run, record "Fourth route of both levels"; signoff/pending `bira_tile:slack` |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.284 mW func, 0.164% (fourth pass); shift 8.368 mW, 0.057% (third pass, `--only power,ir`) | `bira_tile-workload` run, record "Fourth route of both levels" |
 | top setup, SS, func | met | -51.3 ps (68 endpoints: the core reset into the counters' clock gate enables); -146.5 ps in the second pass | `bira_top-workload` run, record "Third route of both levels" |
 | top hold, func and shift | met | -62.1 ps func SS (spine stages into the tiles' inputs), -254.6 ps shift SS (chain paths into the APB read data) | same run |
 | clock port skew, top | at most 41.65 ps | 42.5 ps at SS (3 of 555 port registers; 86.5 ps in the second pass); in shift 288.1 ps on scan_clk0 (at most 250, the APB read data registers) | same run |
-| clock pin slew, TT | at most 60 ps | tile 73.8 ps (37 pins); top passes (132.7 ps in the second pass) | same runs |
+| clock pin slew, TT | at most 60 ps | tile 69.4 ps (5 pins, fourth pass); top passes (third pass) | `bira_tile-workload` and `bira_top-workload` runs |
 | SLVT share | at most 32% | 3.33% (tile), 3.33% (top with tiles) | scripts/check_slvt.py on both final netlists of the third pass |
 | scan shift simulation | every chain | 18 of 18 chains (8,061 vectors) | scripts/scan_sim.py on the third pass's routed netlists |
 | flat timing | run in every mode | not run on the third pass; second pass: func SS -227.3 ps setup, -350.1 ps hold | scripts/flat_timing.sh, record "Second route of the top" |
