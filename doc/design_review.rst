@@ -35,7 +35,8 @@ First review
        (5,3) then (9,3, last) reported row 5 only, a single-fail region reported
        a stale entry, and a diagonal of six pivots then (3,0, last) took unit 0.
      - The closing register is loaded one cycle after the last entry is
-       written. There is no write bypass, and the latency is 9 cycles.
+       written. There is no write bypass, and the latency is 10 cycles (9
+       before the compare stage; specification, "Pipeline and latency").
      - bench run ``directed``; model tests of the three streams
    * - R3
      - high

@@ -71,6 +71,20 @@ The drop and pivot decision for a record is made in the cycle in which the
 record reaches the store, because the next record of the same region compares
 against it.
 
+The comparisons themselves are made a cycle earlier. Records reach the store
+through the tile's compare stage, and as a record is loaded into it, every
+analyzer compares it with its stored fails and pivots and registers the result.
+Only the fail that the record ahead of it stores on that same edge is missed,
+so that entry, and the new pivot if it became one, take their match from a
+compare of the two records, registered on the same edge. Nothing else is
+stored while the record waits in the compare stage, and a copy that empties the
+analyzer meanwhile clears the valid bits that the registered matches are
+qualified with. The dispatch registers the record's region compares and its
+skip mark in the same way, and a region opened or a mark set or cleared by the
+record ahead takes a compare of the two region numbers. The decision cycle then
+starts from flip-flops and not from the record's fanout to the comparators of
+every analyzer.
+
 For every stored fail and every pivot, the store keeps a row-match and a
 column-match flag. The same comparators that make the drop and pivot decisions
 fill them: a new fail fills its own row of flags, and a new pivot fills its
@@ -176,8 +190,8 @@ Regions in a lane
 A tile tracks each analyzer as free, open (holding region ``x`` and accepting
 its records) or closed (its last fail stored, waiting to be copied). A skip
 mark bit for each of the 128 region numbers records regions that could not be
-analyzed. Each record at the tile input is handled by the first rule that
-applies:
+analyzed. Each record in the tile's compare stage is handled by the first rule
+that applies:
 
 1. Region ``x`` is marked skipped. The record is dropped. If it is the last
    fail, the mark is cleared and a result with status 4 is issued.
@@ -185,7 +199,7 @@ applies:
    last fail, the analyzer becomes closed.
 3. A free analyzer exists. The lowest-numbered free analyzer opens for ``x``
    and takes the record (a single-record region opens and closes at once).
-4. Some analyzer is closed. The record waits at the tile input until that
+4. Some analyzer is closed. The record waits in the compare stage until that
    analyzer is copied and free.
 5. Every analyzer is open. Region ``x`` is skipped. If the record is its last
    fail, a result with status 4 is issued at once. Otherwise ``x`` is marked.
@@ -240,18 +254,20 @@ edge  register loaded
 0     top port stage (the record is accepted)
 1     spine stage of the lane pipe
 2     tile input stage
-3     analyzer store (drop and pivot decision made in the cycle before)
-4     closing register
-5     unit coverage after the pivot lines and the slot 4 stage
-6     slot 5 stage
-7     tile result stage
-8     top result buffer
-9     result output register (``res_valid`` rises)
+3     compare stage (and every analyzer's registered matches)
+4     analyzer store (drop and pivot decision made in the cycle before)
+5     closing register
+6     unit coverage after the pivot lines and the slot 4 stage
+7     slot 5 stage
+8     tile result stage
+9     top result buffer
+10    result output register (``res_valid`` rises)
 ====  =====================================================================
 
-So the result of a region leaves 9 cycles after its last fail entered, against
-12 allowed without contention. The three spare cycles leave room to split the
-coverage stage if timing asks for it.
+So the result of a region leaves 10 cycles after its last fail entered, against
+12 allowed without contention. The compare stage took one of the three spare
+cycles, and the two left leave room to split the coverage stage if timing asks
+for it.
 
 Every stage between two registers is a valid/ready stage with two entries
 and a registered ready. A record passes through an empty stage in one cycle. A
@@ -340,7 +356,10 @@ Edges are counted on ``clk``. Edge 0 is the first rising edge that samples
   results in flight are lost, and every analyzer, skip mark and counter is
   cleared. The counters clear at edge 3, from a copy of the reset registered
   beside their clock gates. No read can see this, because the core's ready
-  flag is low from edge 2.
+  flag is low from edge 2. Each analyzer is wiped at edge 5, from a copy of
+  its tile's reset registered beside its clock gates. No record can reach it
+  before then, since the tile's input and compare stages are in reset from
+  edge 4, and the dispatch closes no region in reset.
 * The APB domain keeps working. A read of a core register that is waiting when
   the APB domain sees the core reset ends with ``apb_pslverr``. A read of a
   core register that starts while the APB domain sees the core in reset ends
@@ -516,8 +535,8 @@ Sizes and margins
 
 **Analyzer.** 24 entries of row, column and valid (17 flops each), 12 match
 flags and four count bits per entry, the two 276-bit triangles, six pivot
-indices and the status come to about 1,380 flops, with 24 row and 24 column
-comparators and the decision logic.
+indices, the status and 64 flops of registered matches come to about 1,440
+flops, with 24 row and 24 column comparators and the decision logic.
 
 **Engine.** The closing register repeats the store without the counts (about
 1,280 flops). Each of the twenty units has a six-input OR per stored fail for

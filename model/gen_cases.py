@@ -163,6 +163,22 @@ def probes_on_each_analyzer(stream, rng, regions, first):
                 stream.send(number, *repairable_region(rng, 1)[0], last=True)
 
 
+def mark_back_to_back(stream, rng, regions, numbers):
+    # A skipped region's two records arrive in consecutive cycles, so the second
+    # meets the mark that the first set on the same edge. Its last fail clears the
+    # mark, and the number then opens a new region that must be analyzed.
+    held = numbers[:regions]
+    skipped = numbers[regions]
+    for number in held:
+        stream.send(number, *repairable_region(rng, 1)[0])
+    stream.send(skipped, 12, 34)
+    stream.send(skipped, 56, 7, last=True)
+    for number in held:
+        stream.send(number, *repairable_region(rng, 1)[0], last=True)
+    stream.send(skipped, 100, 10)
+    stream.send(skipped, 200, 20, last=True)
+
+
 def directed(lane, rng, regions):
     stream = Stream()
     if lane in (0, 7):
@@ -185,6 +201,8 @@ def directed(lane, rng, regions):
         skipped_single(stream, rng, regions, [0x7F, 0x00, 0x01, 0x02])
     late_winners(stream, rng, 0x18)
     probes_on_each_analyzer(stream, rng, regions, 0x20)
+    if lane == 5:
+        mark_back_to_back(stream, rng, regions, [0x74, 0x75, 0x76])
     return stream
 
 

@@ -3,17 +3,20 @@
 // The analyzer keeps up to 24 fails of its region with their pivot match flags,
 // the upper triangles of the fail-to-fail row and column match matrices, and a
 // per-entry count of the fails on each line. Each record is compared against
-// every stored fail and pivot in the cycle it sits at the tile input, and the
-// drop, pivot and status decision is written at the next edge when the dispatch
-// selects this analyzer. The clear input empties the store at the edge the
-// engine copies its image, and every field of a missing entry or pivot then
-// reads zero.
+// every stored fail and pivot as it enters the tile's compare stage, and the
+// matches are registered. In the next cycle they give the drop, pivot and status
+// decision, which is written at the following edge when the dispatch selects
+// this analyzer. The clear input empties the store at the edge the engine copies
+// its image, and every field of a missing entry or pivot then reads zero.
 module bira_analyzer (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          scan_en,
   input  wire [9:0]    fail_row,
   input  wire [5:0]    fail_col,
+  input  wire          next_load,
+  input  wire [9:0]    next_row,
+  input  wire [5:0]    next_col,
   input  wire          select,
   input  wire          clear,
   output wire [1348:0] image
@@ -36,27 +39,85 @@ module bira_analyzer (
   wire [35:0]  pivot_cols;
   reg  [1:0]   status;
 
+  // The tile's reset is registered once more here. The tile's copy sits on the
+  // port registers' late clock branch, and into some sixty gate enables, whose
+  // clock arrives early, it missed setup. The store is wiped one edge after the
+  // rest of the tile, while the stages in front are still in reset.
+  reg local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // A clear or reset opens every gate and writes zeros through the normal write
   // paths, so the data flops need no reset of their own.
-  wire wipe = clear | ~rst_n;
+  wire wipe = clear | ~local_rst_n;
 
-  // comparators
-  wire [23:0] row_match;
-  wire [23:0] col_match;
-  wire [5:0]  pivot_row_match;
-  wire [5:0]  pivot_col_match;
+  // comparators, on the record entering the compare stage
+  wire [23:0] row_compare;
+  wire [23:0] col_compare;
+  wire [5:0]  pivot_row_compare;
+  wire [5:0]  pivot_col_compare;
 
   genvar index;
   generate
     for (index = 0; index < 24; index = index + 1) begin : g_compare
-      assign row_match[index] = entry_valid[index] & (entry_rows[10*index +: 10] == fail_row);
-      assign col_match[index] = entry_valid[index] & (entry_cols[6*index +: 6] == fail_col);
+      assign row_compare[index] = entry_valid[index] & (entry_rows[10*index +: 10] == next_row);
+      assign col_compare[index] = entry_valid[index] & (entry_cols[6*index +: 6] == next_col);
     end
     for (index = 0; index < 6; index = index + 1) begin : g_pivot_compare
-      assign pivot_row_match[index] = pivot_valid[index] & (pivot_rows[10*index +: 10] == fail_row);
-      assign pivot_col_match[index] = pivot_valid[index] & (pivot_cols[6*index +: 6] == fail_col);
+      assign pivot_row_compare[index] = pivot_valid[index] & (pivot_rows[10*index +: 10] == next_row);
+      assign pivot_col_compare[index] = pivot_valid[index] & (pivot_cols[6*index +: 6] == next_col);
     end
   endgenerate
+
+  // registered matches, loaded with the compare stage's main entry
+  wire       match_clk;
+  reg [23:0] row_match_held;
+  reg [23:0] col_match_held;
+  reg [5:0]  pivot_row_match_held;
+  reg [5:0]  pivot_col_match_held;
+  reg        same_row;
+  reg        same_col;
+
+  bira_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always @(posedge match_clk) begin
+    row_match_held <= row_compare;
+    col_match_held <= col_compare;
+    pivot_row_match_held <= pivot_row_compare;
+    pivot_col_match_held <= pivot_col_compare;
+    same_row <= next_row == fail_row;
+    same_col <= next_col == fail_col;
+  end
+
+  // The record that leaves the compare stage on the edge that loads the next one
+  // may be written at that edge, after the next one was compared. Nothing else is
+  // written while a record waits in the stage, so that entry (the newest) and, if
+  // it became one, the newest pivot take their match from the record-to-record
+  // compare instead. A clear after the compare is caught by the valid bits.
+  reg written;
+  reg written_pivot;
+  wire write;
+  wire write_pivot;
+
+  always @(posedge clk) begin
+    written <= local_rst_n & (next_load ? write : written);
+    written_pivot <= local_rst_n & (next_load ? write_pivot : written_pivot);
+  end
+
+  wire [23:0] newest_entry = entry_valid & ~{1'b0, entry_valid[23:1]} & {24{written}};
+  wire [5:0]  newest_pivot = pivot_valid & ~{1'b0, pivot_valid[5:1]} & {6{written_pivot}};
+
+  wire [23:0] row_match = (row_match_held & entry_valid) | (newest_entry & {24{same_row}});
+  wire [23:0] col_match = (col_match_held & entry_valid) | (newest_entry & {24{same_col}});
+  wire [5:0]  pivot_row_match = (pivot_row_match_held & pivot_valid) | (newest_pivot & {6{same_row}});
+  wire [5:0]  pivot_col_match = (pivot_col_match_held & pivot_valid) | (newest_pivot & {6{same_col}});
 
   // drop, pivot and status decision
   wire duplicate = |(row_match & col_match);
@@ -74,8 +135,8 @@ module bira_analyzer (
   // of its flops, so its enable has no room for the select or the decision,
   // which reach only data inputs. A record that is not stored writes zeros into
   // the next entry, which stays invalid, and leaves every valid entry as it was.
-  wire write = select & store;
-  wire write_pivot = write & pivot_free;
+  assign write = select & store;
+  assign write_pivot = write & pivot_free;
   wire [23:0] next_entry = {entry_valid[22:0], 1'b1} & ~entry_valid;
   wire [5:0]  next_pivot = {pivot_valid[4:0], 1'b1} & ~pivot_valid;
 

@@ -1,11 +1,13 @@
 // Region control of a tile
 //
-// The dispatch matches the record at the tile input against the open regions,
-// allocates analyzers, keeps a skip mark for every region number and queues the
-// closed analyzers and skipped regions for the engine in the order of their last
-// fails. It holds the record at the input only while it would open a region with
+// The dispatch matches the record in the compare stage against the open
+// regions, allocates analyzers, keeps a skip mark for every region number and
+// queues the closed analyzers and skipped regions for the engine in the order of
+// their last fails. It holds the record only while it would open a region with
 // no analyzer free and one closed, or would end a region with the close queue
 // full. An analyzer is free again from the cycle after the engine copies it.
+// The region compares and the skip mark lookup are registered as the record
+// enters the compare stage, like the analyzers' matches.
 module bira_dispatch #(
   parameter REGIONS = 2
 ) (
@@ -16,6 +18,8 @@ module bira_dispatch #(
   output wire                    record_ready,
   input  wire                    record_last,
   input  wire [6:0]              record_region,
+  input  wire                    next_load,
+  input  wire [6:0]              next_region,
   output wire [REGIONS-1:0]      select,
   output wire [REGIONS-1:0]      clear,
   input  wire [REGIONS*1349-1:0] images,
@@ -40,9 +44,47 @@ module bira_dispatch #(
   wire [REGIONS-1:0] free = ~opened & ~closed;
   wire [REGIONS-1:0] first_free = free & (~free + 1'b1);
 
+  // Registered region compares and skip mark
+  // The record ahead may open an analyzer or set or clear a mark on the edge
+  // that loads this one, after this one was compared. Nothing else changes a
+  // region register or a mark while the record waits, so those two cases take
+  // the record-to-record compare instead.
+  wire [127:0]       skip_mark;
+  wire [REGIONS-1:0] region_compare;
+  wire [REGIONS-1:0] region_write;
+  wire               mark_set;
+  wire               mark_clear;
+  wire               compare_clk;
+  reg  [REGIONS-1:0] region_match_held;
+  reg                mark_held;
+  reg                same_region;
+  reg  [REGIONS-1:0] opened_before;
+  reg                marked_before;
+  reg                unmarked_before;
+
+  bira_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always @(posedge compare_clk) begin
+    region_match_held <= region_compare;
+    mark_held <= skip_mark[next_region];
+    same_region <= next_region == record_region;
+  end
+
+  always @(posedge clk) begin
+    opened_before <= {REGIONS{rst_n}} & (next_load ? region_write : opened_before);
+    marked_before <= rst_n & (next_load ? mark_set : marked_before);
+    unmarked_before <= rst_n & (next_load ? mark_clear : unmarked_before);
+  end
+
+  wire [REGIONS-1:0] region_equal = (~opened_before & region_match_held) | (opened_before & {REGIONS{same_region}});
+
   // region rules
-  wire [127:0] skip_mark;
-  wire marked = skip_mark[record_region];
+  wire marked = same_region ? (marked_before | (~unmarked_before & mark_held)) : mark_held;
   wire matched = |holds_region;
   wire unmatched = ~marked & ~matched;
   wire rule_open = unmatched & |free;
@@ -55,8 +97,8 @@ module bira_dispatch #(
 
   wire take = record_valid & record_ready;
   wire push = take & ends;
-  wire mark_set = take & rule_skip & ~record_last;
-  wire mark_clear = take & marked & record_last;
+  assign mark_set = take & rule_skip & ~record_last;
+  assign mark_clear = take & marked & record_last;
   wire [REGIONS-1:0] destination = holds_region | ({REGIONS{rule_open}} & first_free);
 
   assign select = {REGIONS{take}} & destination;
@@ -94,9 +136,11 @@ module bira_dispatch #(
         closed_state <= rst_n & select[index] & record_last;
       end
 
+      assign region_write[index] = select[index] & rule_open;
+
       bira_clock_gate u_region_gate (
         .clk         (clk),
-        .enable      (select[index] & rule_open),
+        .enable      (region_write[index]),
         .test_enable (scan_en),
         .gated_clk   (region_clk)
       );
@@ -107,7 +151,8 @@ module bira_dispatch #(
 
       assign opened[index] = open_state;
       assign closed[index] = closed_state;
-      assign holds_region[index] = open_state & (region == record_region);
+      assign region_compare[index] = region == next_region;
+      assign holds_region[index] = open_state & region_equal[index];
     end
   endgenerate
 

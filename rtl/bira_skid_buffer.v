@@ -10,7 +10,9 @@ module bira_skid_buffer #(
   input  wire [WIDTH-1:0] in_data,
   output wire             out_valid,
   input  wire             out_ready,
-  output wire [WIDTH-1:0] out_data
+  output wire [WIDTH-1:0] out_data,
+  output wire             next_load,
+  output wire [WIDTH-1:0] next_data
 );
 
   reg             main_valid;
@@ -53,12 +55,16 @@ module bira_skid_buffer #(
   );
 
   always @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
+    main_data <= next_data;
   end
 
   always @(posedge skid_clk) begin
     skid_data <= in_data;
   end
+
+  // main entry's next value, for stages that precompute from it
+  assign next_load = load_main;
+  assign next_data = skid_valid ? skid_data : in_data;
 
   // ports closed while the stage is in reset
   assign in_ready = ~skid_valid & rst_n;

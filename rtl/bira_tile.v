@@ -1,10 +1,12 @@
-// Lane tile: input stage, analyzers, dispatch, engine and result stage
+// Lane tile: input stage, compare stage, analyzers, dispatch, engine and result stage
 //
-// Records enter through a two-entry input stage, and the dispatch hands each one
-// to an analyzer or skips its region while the analyzers decide in parallel what
-// to store. Closed regions queue for the shared engine, whose results leave
-// through a two-entry result stage. Both data ports are registered at the tile
-// edge and held closed while scan_en is high.
+// Records enter through a two-entry input stage and a two-entry compare stage.
+// As a record moves into the compare stage, every analyzer compares it with its
+// stored fails and pivots and registers the matches. From the compare stage the
+// dispatch hands the record to an analyzer or skips its region while the
+// analyzers decide in parallel what to store. Closed regions queue for the
+// shared engine, whose results leave through a two-entry result stage. Both data
+// ports are registered at the tile edge and held closed while scan_en is high.
 module bira_tile #(
   parameter REGIONS = 2
 ) (
@@ -49,9 +51,9 @@ module bira_tile #(
 
   // input stage
   wire        input_ready;
-  wire        record_valid;
-  wire        record_ready;
-  wire [23:0] record;
+  wire        input_valid;
+  wire        compare_ready;
+  wire [23:0] input_record;
 
   bira_skid_buffer #(
     .WIDTH (24)
@@ -62,9 +64,39 @@ module bira_tile #(
     .in_valid  (fail_valid),
     .in_ready  (input_ready),
     .in_data   (fail_data),
+    .out_valid (input_valid),
+    .out_ready (compare_ready),
+    .out_data  (input_record),
+    .next_load (),
+    .next_data ()
+  );
+
+  // Compare stage
+  // The analyzers register their match vectors on the edge that loads this
+  // stage's main entry, from the record it loads, so the store decision starts
+  // from flops and not from the record's fanout to 60 comparators.
+  wire        record_valid;
+  wire        record_ready;
+  wire [23:0] record;
+  wire        compare_load;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [23:0] compare_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  bira_skid_buffer #(
+    .WIDTH (24)
+  ) u_compare_stage (
+    .clk       (core_clk),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (input_valid),
+    .in_ready  (compare_ready),
+    .in_data   (input_record),
     .out_valid (record_valid),
     .out_ready (record_ready),
-    .out_data  (record)
+    .out_data  (record),
+    .next_load (compare_load),
+    .next_data (compare_record)
   );
 
   // Only the port is closed during shift. Forcing the stage's load enables low
@@ -92,6 +124,8 @@ module bira_tile #(
     .record_ready  (record_ready),
     .record_last   (record[23]),
     .record_region (record[22:16]),
+    .next_load     (compare_load),
+    .next_region   (compare_record[22:16]),
     .select        (select),
     .clear         (clear),
     .images        (images),
@@ -107,14 +141,17 @@ module bira_tile #(
   generate
     for (index = 0; index < REGIONS; index = index + 1) begin : g_analyzer
       bira_analyzer u_analyzer (
-        .clk      (core_clk),
-        .rst_n    (reset_n),
-        .scan_en  (scan_en),
-        .fail_row (record[15:6]),
-        .fail_col (record[5:0]),
-        .select   (select[index]),
-        .clear    (clear[index]),
-        .image    (images[1349*index +: 1349])
+        .clk       (core_clk),
+        .rst_n     (reset_n),
+        .scan_en   (scan_en),
+        .fail_row  (record[15:6]),
+        .fail_col  (record[5:0]),
+        .next_load (compare_load),
+        .next_row  (compare_record[15:6]),
+        .next_col  (compare_record[5:0]),
+        .select    (select[index]),
+        .clear     (clear[index]),
+        .image     (images[1349*index +: 1349])
       );
     end
   endgenerate
@@ -152,7 +189,9 @@ module bira_tile #(
     .in_data   (result),
     .out_valid (result_out_valid),
     .out_ready (res_ready & ~scan_en),
-    .out_data  (res_data)
+    .out_data  (res_data),
+    .next_load (),
+    .next_data ()
   );
 
   assign res_valid = result_out_valid & ~scan_en;

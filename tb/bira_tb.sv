@@ -6,7 +6,7 @@ module bira_tb;
   localparam int MAX_RESULTS = 1024;
   localparam int HISTORY = 1 << 16;
   localparam int HISTORY_MASK = HISTORY - 1;
-  localparam int SPEC_LATENCY = 9;
+  localparam int SPEC_LATENCY = 10;
   localparam int ONEFAIL_BUFFERED = 12;
   localparam int RANDOM_PASSES = 2;
   localparam logic [31:0] END_OF_RECORDS = 32'hffff_ffff;
@@ -822,11 +822,11 @@ module bira_tb;
 
   // Rule 4 at full rate: the record that opens a region while every analyzer
   // is taken waits until the engine has copied a closed one. The last fail is
-  // stored 3 edges after the port takes it, copied at the next edge, or 3
+  // stored 4 edges after the port takes it, copied at the next edge, or 3
   // edges after the previous copy, and the analyzer is free for a record
-  // stored after the copy edge. A wait at the tile input reaches the port
-  // once the stages in between are full, so a port stall is allowed while
-  // the port offers one of the next eight records.
+  // stored after the copy edge. A wait in the tile's compare stage reaches the
+  // port once the stages in between are full, so a port stall is allowed
+  // while the port offers one of the next ten records.
   function automatic void predict_rule4(int lane);
     int regions;
     int state [3];
@@ -848,7 +848,7 @@ module bira_tb;
       longint store;
       record = in_mem[lane][i][23:0];
       region = int'(record[22:16]);
-      store = i + 3 + delay;
+      store = i + 4 + delay;
       hit = -1;
       closed = -1;
       for (int a = 0; a < regions; a++)
@@ -875,7 +875,7 @@ module bira_tb;
         end
         delay += copy_at[closed] + 1 - store;
         predicted_stalls[lane] += int'(copy_at[closed] + 1 - store);
-        for (int j = i; j < i + 8 && j < MAX_RECORDS; j++) stall_allowed[lane][j] = 1'b1;
+        for (int j = i; j < i + 10 && j < MAX_RECORDS; j++) stall_allowed[lane][j] = 1'b1;
         store = copy_at[closed] + 1;
         hit = closed;
       end
