@@ -51,9 +51,12 @@ export BIRA_SCAN_CHAINS = 0 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
 
 # Placement
-# 0.10 above the utilization. A nearly even spread (0.04) cost 67 ps of setup at the tree and
-# left the layers' usage at global route as it was (run record "Third route of both levels").
-export PLACE_DENSITY_LB_ADDON = 0.10
+# 0.04 above the utilization, a nearly even spread. At 0.10 the fourth route placed the cells at
+# 68% over 86% of the core, leaving the corners empty, and the tree and hold buffers (12% more
+# area) then went into the occupied part, about 76% locally, where the router's markers were
+# densest (run record "Fourth route of both levels"). The even spread had cost 67 ps of setup at
+# the tree in the third route, before the compare stage gave the store decision a cycle of its own.
+export PLACE_DENSITY_LB_ADDON = 0.04
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/scan_enable_net.tcl
@@ -82,7 +85,8 @@ export HOLD_SLACK_MARGIN  = 15
 # repair on the routed wires (route_repair.tcl) routes every net again, which would double the
 # tile's route, so it is off for the tile (ROUTE_REPAIR_bira_tile in the Makefile).
 export SKIP_INCREMENTAL_REPAIR = 1
-# Three router passes, about 75 minutes on 12 threads
-export DETAILED_ROUTE_END_ITERATION = 2
+# Four router passes, about 100 minutes on 12 threads. The fourth route's third pass still
+# removed 588 markers (5,638 to 5,050).
+export DETAILED_ROUTE_END_ITERATION = 3
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1
