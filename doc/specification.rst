@@ -405,7 +405,11 @@ counter clear, makes the APB domain register the address and the operation and
 toggle its request. The core synchronizes the toggle with two flip-flops and
 keeps the last value it has seen. In the cycle after it sees a change, it
 copies the addressed counter into a 32-bit holding register (or clears every
-counter) and toggles its acknowledge. The APB domain synchronizes the
+counter) and toggles its acknowledge. A clear is registered once more in a
+flip-flop beside each lane's clock gates, so the counters take zero, or one
+for an event on that edge, at the following edge; events of the edge before
+are dropped with the old counts. The APB domain sees the acknowledge two
+synchronizer stages later, so no read can tell the extra cycle. The APB domain synchronizes the
 acknowledge with two flip-flops, keeps the last value it has seen, and
 completes the access in the cycle after it sees a change, with ``apb_prdata``
 taken from the holding register. The address and operation registers stay

@@ -153,18 +153,20 @@ module bira_counters (
       wire        unrep_clk;
       wire        skips_clk;
 
-      // The counters clear one cycle after the core reset, from a flop of
-      // their own beside the lane's gates. The synchronizer also drives the
-      // ports, so its clock is balanced late, and its fanout left no time for
-      // the gate enables. Events keep rst_n, so no count is lost or gained.
-      reg lane_running;
+      // The counters clear one cycle after the core reset or the served clear,
+      // from a flop of their own beside the lane's gates. The synchronizer also
+      // drives the ports, so its clock is balanced late, and its fanout left no
+      // time for the gate enables; the served clear, from the ready flag and the
+      // request toggles, missed them by 37.2 ps. Events keep rst_n, so no count
+      // is lost or gained around a reset.
+      reg lane_zero;
 
       (* keep *)
       always @(posedge clk) begin
-        lane_running <= rst_n;
+        lane_zero <= clear | ~rst_n;
       end
 
-      wire zero = clear | ~lane_running;
+      wire zero = lane_zero;
 
       assign result_hit[lane] = result_event & (event_lane == lane);
       assign unrep_hit[lane] = result_hit[lane] & unrepairable;
