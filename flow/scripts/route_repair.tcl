@@ -131,6 +131,19 @@ if {$changed} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The database is written before the extraction, which drops the router's patches: written after
+# it, the fourth route's top lost its M2 minimum-area patches (16,955 Min_Area markers on M2 and
+# 15,495 V1 enclosures in sign-off). The extraction above, before the repair, dropped them from
+# this session's copy too, so with no cell changed the input database is kept as it was.
+if {$changed} {
+  orfs_write_db $::env(RESULTS_DIR)/$to
+} else {
+  file copy -force $::env(RESULTS_DIR)/$from $::env(RESULTS_DIR)/$to
+}
+if {$mode eq "func"} {
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+
 # Slack after the repair, from the wires as now routed
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -138,8 +151,3 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 slack_summary $report $mode after
-
-orfs_write_db $::env(RESULTS_DIR)/$to
-if {$mode eq "func"} {
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-}
