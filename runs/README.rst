@@ -213,6 +213,30 @@ taps and fill.
      - 16,827 and 8 tiles
      - not read
      - "Third route of both levels"
+   * - tile-route-3
+     - 4ea926e RTL, ec33ada flow
+     - bira_tile
+     - detailed route, three passes; views; sign-off, workload
+     - -140.7 (sign-off, SS)
+     - -209,500 (3,031 endpoints)
+     - +6.3 (sign-off, all modes)
+     - 0 at global route
+     - 5,050 router markers
+     - 38,818
+     - 5,435.1
+     - "Fourth route of both levels"
+   * - top-route-4
+     - 4ea926e RTL, a28d51b flow
+     - bira_top
+     - detailed route, one pass; repair on the routed wires; sign-off, workload (shift: power and IR)
+     - -37.2 (sign-off, SS)
+     - -1,164 (137 endpoints)
+     - +3.8 (sign-off, all modes)
+     - 0 at global route
+     - 713 router markers (21,135 in sign-off, patches lost)
+     - 20,785 and 8 tiles
+     - 2,936.9
+     - "Fourth route of both levels"
 
 The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
 workload run and a latency of 9 cycles in every uncontended result. The tile's
@@ -226,6 +250,6 @@ of the top" (top-cts-1.rst), "First route of the top and its sign-off run"
 Later: "Route of the tile and its whole sign-off runs" (tile-route-1.rst) and
 "Second route of the top and its sign-off runs" (top-route-2.rst).
 The third pass: "Third route of both levels" (route-3.rst).
-The fourth pass: "Fourth route of both levels" (route-4.rst). Its tile run is
-the `bira_tile-workload` row of runs/signoff.csv written on 2026-12-23; the
-top has no sign-off run on that route.
+The fourth pass: "Fourth route of both levels" (route-4.rst). Its runs are
+the `bira_tile-workload` and `bira_top-workload` rows of runs/signoff.csv
+written on 2026-12-23.

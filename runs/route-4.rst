@@ -191,9 +191,97 @@ The worst setup path moved from the input stage to the analyzers' reset into
 their data gates' enables, one of the groups that the compare stage above
 does not touch.
 
-The top's GDS and final report were still being written when this pass ended,
-so the top has no sign-off run on this route, and the top's figures above are
-the flow's own. The shift-workload power of the tile, flat timing, the scan
-shift simulation and the SLVT share were not run on these layouts. The STIL
-was written again from the new placement's chain reports and did not change
-(1,593 flip-flops in each top chain).
+The top's sign-off run
+----------------------
+
+The top's GDS was written from the repaired route in the following pass, and
+``signoff run signoff/bira_top.toml -j 8 --record`` ran on it (77 minutes):
+SIGNOFF FAIL, 19 checks passed. Its RTL checks (bench, coverage, mutants, the
+RTL comparison) read the working copy, which then held the tile's compare
+stage (RTL ab65486, latency 10 cycles) but not yet the counters' change that
+followed during the run; its layout is the fourth route's (RTL 4ea926e).
+
+::
+
+    FAIL  power, ir    both pass, and fail only on their stale pending rows:
+                       35.949 mW (workload), IR drop 0.374% VDD, 0.352% VSS (at most 1.8)
+    FAIL  electrical   capacitance: u_counters/_8968_/Y 24.0 fF (at most 23.04), every mode and corner
+    OPEN  slack        setup/func/SS -37.2 ps, u_counters/core_ready to the counters' gate enables
+                       (137 of 6,671 endpoints, -1.164 ns in all); hold met in every mode and
+                       corner, worst +3.8 ps (shift SS, u_counters/holding[12] to the APB read data)
+    OPEN  clocks       port skew 42.6 ps SS, 42.0 TT, 42.3 FF (at most 41.65; 7 or 8 of 555);
+                       clock pin slew 67.85 ps at TT on 5 of 3,186 pins (counters' result registers)
+    OPEN  routing      21,135 markers: Min_Area M2 16,955, M3 839, M4 1,347; Corner_Spacing M3 824; ...
+    OPEN  drc          V1.M2.EN.2 15,495, M3.S.6 665, M2.S.6 108, M4.S.2 94, M4.AUX.3 86, ...
+    OPEN  lvs          25 shorts; one M2 shape missing from the GDS
+    OPEN  macros       the tile masters differ from the fourth route's LEF in 12 obstructions
+    OPEN  levels       the tile's own run is OPEN and its RTL changed since
+    PASS  bench (20 of 20), coverage (100% lines and branches), mutants (90%, control 85%),
+          gatesim, equiv, rtl, crossings, sdc, constrained, exceptions, corners, grid, ...
+
+Every hold miss of the third route is gone: the spine into the tiles' inputs
+(-62.1 ps) and the chain paths into the APB read data in shift (-254.6 ps)
+now pass, with the mended Liberty in the shift step and the clock tree kept
+out of the repair. Setup moved from the reset synchronizer (-51.3 ps) to the
+served clear: ``core_ready``, the request toggles and ``apb_running`` reach
+the 32 counter gate enables within the cycle. The clear is now registered in
+each lane's zero flop (RTL, specification "Counter reads across the clock
+domains"), which the top's next build will carry.
+
+The router's markers rose from 713 in the repair's own count to 21,135 in
+sign-off, almost all minimum-area and V1 enclosure on M2. The repair wrote its
+database after its closing ``extract_parasitics``, which drops the router's
+patches; the tile, which has no repair on its routed wires, shows none. The
+script now writes the database before that extraction, and copies its input
+unchanged when no cell changed (flow/scripts/route_repair.tcl); that also
+waits for the top's next build.
+
+The ``macros`` item traced the tile masters of the top's database to its
+synthesized database: the top was rebuilt from its floorplan, and its
+``1_synth.odb`` (written at 09:45 that day) held the tile LEF of that time,
+so the fourth route's LEF (written at 11:17) never reached it. The top's synthesis runs again
+whenever the tile's LEF changes, unless make is told with ``-o`` to keep it,
+as it was here.
+
+With the random-fill shift workload, ``signoff run signoff/bira_top.toml
+--only power,ir -D workload=shift -D power_mode=shift`` ran on the same
+layout; the tile's own shift run is the third route's, so the tile's share is
+an estimate there (the command says so).
+
+With the random-fill shift workload the top read 4.916 mW and an IR drop of
+0.123% (``--only power,ir -D workload=shift -D power_mode=shift``). The
+tile's own shift run is the third route's and its RTL has changed since, so
+the command counted the tiles only with what their Liberty states, and says
+that both figures are estimates. The tile's shift workload was not run on the
+fourth route.
+
+The project's own scripts on these layouts:
+
+::
+
+    scripts/scan_sim.py       18 of 18 chains pass, 8,061 vectors (make scan-sim)
+    scripts/check_slvt.py     SLVT 4.22% of the cells, tile and top with tiles (limit 32%)
+    scripts/flat_timing.sh    both final netlists and the sign-off runs' SPEF of each level
+
+    flat timing (ps)     setup SS   hold SS   setup FF   hold FF
+    func                 -140.8     -9.9      +149.6     +1.7
+    shift                -70.4      -19.0     +189.5     +3.6
+    capture              -70.4      -19.0     +189.5     +3.6
+
+The func setup miss is the tile's own (-140.8 in every copy, as in the tile's
+run), and the top's own paths read -39.5 ps against sign-off's -37.2. Flat,
+the hold through the tile ports misses where the top's run, with the tiles'
+views, passed: -9.9 ps from the spine into ``u_tile3``'s input stage in func,
+and -19.0 ps from ``u_test_ctrl``'s tile reset into ``u_tile4``'s reset
+register in the test modes. The closing notes of the command say that hold
+inside a block reads 4 to 6 ps worse flat than alone, and here the gap is
+larger, so the top's next build needs more hold margin on the paths into the
+tiles. The -70.4 ps in shift and capture is from ``apb_paddr`` to the APB
+decode registers, which sign-off read at +2.6 ps. The constraints place the
+APB budget at the mean arrival of scan_clk0, and flat, that mean takes in the
+group-0 tiles' registers (``u_tile4``'s launch is 782 ps, about 120 ps later than
+the top's registers), so the input arrives later than the budget intends. It
+is a limit of how flat timing reads the port budget, and was left as it is.
+
+The STIL was written again from the new placement's chain reports and did not
+change (1,593 flip-flops in each top chain).

@@ -53,18 +53,19 @@ bira_top-shift,timed_endpoints,19981
 bira_top-shift,wire_length_um,237808
 bira_top-workload,bench_cycles,5889
 bira_top-workload,bench_fails_per_ns,9.6038
-bira_top-workload,bench_latency_cycles,9
+bira_top-workload,bench_latency_cycles,10
 bira_top-workload,bench_traffic_end_ns,2617.7
 bira_top-workload,bench_traffic_start_ns,117.036
-bira_top-workload,cell_area_um2,2591.78
-bira_top-workload,core_area_um2,89251.1
-bira_top-workload,die_area_um2,92124.2
-bira_top-workload,excepted_endpoints,2356
+bira_top-workload,cell_area_um2,2936.92
+bira_top-workload,core_area_um2,89353.4
+bira_top-workload,die_area_um2,92228.8
+bira_top-workload,excepted_endpoints,2348
 bira_top-workload,exceptions,17
-bira_top-workload,hold_slack_ns,-0.254592
+bira_top-workload,hold_slack_ns,0.003759
 bira_top-workload,max_delays_ns,2.499
 bira_top-workload,period_ns,0.833
-bira_top-workload,setup_slack_ns,-0.051305
-bira_top-workload,synth_cells,9940
-bira_top-workload,timed_endpoints,20347
-bira_top-workload,wire_length_um,246162
+bira_top-workload,power_mw,35.9492
+bira_top-workload,setup_slack_ns,-0.037152
+bira_top-workload,synth_cells,10694
+bira_top-workload,timed_endpoints,20395
+bira_top-workload,wire_length_um,253807
