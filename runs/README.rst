@@ -213,7 +213,7 @@ taps and fill.
      - 16,827 and 8 tiles
      - not read
      - "Third route of both levels"
-   * - tile-route-3
+   * - tile-route-4
      - 4ea926e RTL, ec33ada flow
      - bira_tile
      - detailed route, three passes; views; sign-off, workload
@@ -237,6 +237,18 @@ taps and fill.
      - 20,785 and 8 tiles
      - 2,936.9
      - "Fourth route of both levels"
+   * - tile-route-5
+     - ab65486 RTL, 7152492 flow
+     - bira_tile
+     - detailed route, four passes; views; sign-off, workload (shift: power and IR)
+     - -62.9 (sign-off, SS)
+     - -4,368 (223 endpoints)
+     - +2.3 (sign-off, all modes)
+     - 0 at global route
+     - 263 router markers (217 in sign-off, 11 in the GDS)
+     - 40,028
+     - 5,650.1
+     - "Fifth route of the tile"
 
 The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
 workload run and a latency of 9 cycles in every uncontended result. The tile's
@@ -250,6 +262,8 @@ of the top" (top-cts-1.rst), "First route of the top and its sign-off run"
 Later: "Route of the tile and its whole sign-off runs" (tile-route-1.rst) and
 "Second route of the top and its sign-off runs" (top-route-2.rst).
 The third pass: "Third route of both levels" (route-3.rst).
-The fourth pass: "Fourth route of both levels" (route-4.rst). Its runs are
-the `bira_tile-workload` and `bira_top-workload` rows of runs/signoff.csv
-written on 2026-12-23.
+The fourth pass: "Fourth route of both levels" (route-4.rst). Its top run is
+the `bira_top-workload` row of runs/signoff.csv; its tile run's row was
+replaced by the next one, and its figures stand in that record.
+The fifth route of the tile: "Fifth route of the tile" (route-5.rst), the
+`bira_tile-workload` row of runs/signoff.csv.

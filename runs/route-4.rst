@@ -91,7 +91,7 @@ M3 spacing to the grid      1,767         758
 
 The route still does not converge. What is left is mostly end-of-line
 keep-out on M2 (1,065) and M3/M4 (417 each), and the picture
-(runs/pictures/bira_tile_route.png) shows the markers bunched in the middle of
+(then runs/pictures/bira_tile_route.png, since replaced by the fifth route's) shows the markers bunched in the middle of
 the tile's west half while its north-west and south-west corners hold no
 cells. The density target of 0.10 above the utilization leaves the corners
 empty, and the even spread (0.04) did not help either, so the next step is to

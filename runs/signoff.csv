@@ -18,21 +18,21 @@ bira_tile-shift,timed_endpoints,32953
 bira_tile-shift,wire_length_um,343158
 bira_tile-workload,bench_cycles,5889
 bira_tile-workload,bench_fails_per_ns,9.6038
-bira_tile-workload,bench_latency_cycles,9
+bira_tile-workload,bench_latency_cycles,10
 bira_tile-workload,bench_traffic_end_ns,2617.7
 bira_tile-workload,bench_traffic_start_ns,117.036
-bira_tile-workload,cell_area_um2,5435.1
-bira_tile-workload,core_area_um2,8350.84
-bira_tile-workload,die_area_um2,8753.83
+bira_tile-workload,cell_area_um2,5650.06
+bira_tile-workload,core_area_um2,8741.35
+bira_tile-workload,die_area_um2,9153.56
 bira_tile-workload,excepted_endpoints,0
 bira_tile-workload,exceptions,9
-bira_tile-workload,hold_slack_ns,0.006258
+bira_tile-workload,hold_slack_ns,0.002322
 bira_tile-workload,period_ns,0.833
-bira_tile-workload,power_mw,3.2842
-bira_tile-workload,setup_slack_ns,-0.140655
-bira_tile-workload,synth_cells,34303
-bira_tile-workload,timed_endpoints,32953
-bira_tile-workload,wire_length_um,336579
+bira_tile-workload,power_mw,3.60147
+bira_tile-workload,setup_slack_ns,-0.062901
+bira_tile-workload,synth_cells,35825
+bira_tile-workload,timed_endpoints,34096
+bira_tile-workload,wire_length_um,350027
 bira_top-shift,bench_cycles,2009
 bira_top-shift,bench_fails_per_ns,9.6038
 bira_top-shift,bench_latency_cycles,9

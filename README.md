@@ -12,43 +12,48 @@ register port and test control.
 
 ![bira_top after routing](runs/pictures/bira_top_route.png)
 
-The picture shows `bira_top` after its third detailed route (record "Third
-route of both levels" in runs/, from the flow's final report of that run):
-eight tiles in two columns, the top's logic in the spine and the south band,
-and the router's remaining markers (white) after its single pass. The routed
-tile is runs/pictures/bira_tile_route.png from the same record, the placed
-tile runs/bira_tile_place.png and the placed top runs/pictures/bira_top_place.png.
+The picture shows `bira_top` after its fourth route (record "Fourth route of
+both levels" in runs/, from the flow's final report of that run): eight tiles
+in two columns, the top's logic in the spine and the south band, and the
+router's remaining markers (white) after the repair on its routed wires. The
+routed tile is runs/pictures/bira_tile_route.png from the tile's fifth route
+(record "Fifth route of the tile"), the placed tile runs/bira_tile_place.png
+and the placed top runs/pictures/bira_top_place.png.
 
 ## Status
 
-The design is **not signed off**. In the fourth pass the tile was routed
-again with half as many grid via stacks (three router passes, 5,050 markers)
-and had a whole `signoff run` (SIGNOFF OPEN, 20 checks passed, record "Fourth
-route of both levels"). The top was rebuilt with RTL 4ea926e and the tree and
-shift fixes of that record and repaired on its routed wires, but its GDS and
-sign-off run were not finished in this pass, so the top's figures below are
-still those of the third pass. RTL freeze is not declared: the tile misses
-setup by about 140 ps, and its next RTL change (a compare stage) is described
-in that record. signoff/pending lists every open item with its figure.
+The design is **not signed off**. The fourth pass (record "Fourth route of
+both levels") routed both levels and ran a whole `signoff run` on each. The
+top came out SIGNOFF FAIL (19 checks passed): it meets hold in every mode,
+misses setup by 37.2 ps, has one pin over its capacitance limit, and two
+pending rows that no longer fail (power and IR now pass). Its router markers
+came from lost patches, which a flow fix now prevents. The tile was then built
+again with its compare stage (RTL ab65486, latency 10 cycles) and routed in
+four passes (record "Fifth route of the tile"). It is SIGNOFF OPEN with 20
+checks passed, misses setup by 62.9 ps in the engine's packing, and shows 11
+DRC markers. The top has not yet been rebuilt on that tile, and the engine's
+packing register (latency 11 cycles) is in the RTL but in no layout. RTL
+freeze is not declared. signoff/pending lists every open item with its
+figure.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload` in both sign-off runs of the third pass |
-| latency, last fail to result | at most 12 cycles | 9 cycles | same runs |
-| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels | `bira_tile-workload` and `bira_top-workload` runs of the third pass |
+| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run of the fourth pass (RTL with the compare stage) |
+| latency, last fail to result | at most 12 cycles | 10 cycles (9 before the compare stage) | same run |
+| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs of the fourth pass |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile cells | about 24,000 | 30,228 logic cells at sign-off (34,303 synthesized) | `bira_tile-workload` run, record "Third route of both levels" |
-| tile setup / hold, SS | met | -140.7 ps (3,031 endpoints) / met (+6.3 ps) | `bira_tile-workload` run, record "Fourth route of both levels"; signoff/pending `bira_tile:slack` |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.284 mW func, 0.164% (fourth pass); shift 8.368 mW, 0.057% (third pass, `--only power,ir`) | `bira_tile-workload` run, record "Fourth route of both levels" |
-| top setup, SS, func | met | -51.3 ps (68 endpoints: the core reset into the counters' clock gate enables); -146.5 ps in the second pass | `bira_top-workload` run, record "Third route of both levels" |
-| top hold, func and shift | met | -62.1 ps func SS (spine stages into the tiles' inputs), -254.6 ps shift SS (chain paths into the APB read data) | same run |
-| clock port skew, top | at most 41.65 ps | 42.5 ps at SS (3 of 555 port registers; 86.5 ps in the second pass); in shift 288.1 ps on scan_clk0 (at most 250, the APB read data registers) | same run |
-| clock pin slew, TT | at most 60 ps | tile 69.4 ps (5 pins, fourth pass); top passes (third pass) | `bira_tile-workload` and `bira_top-workload` runs |
-| SLVT share | at most 32% | 3.33% (tile), 3.33% (top with tiles) | scripts/check_slvt.py on both final netlists of the third pass |
-| scan shift simulation | every chain | 18 of 18 chains (8,061 vectors) | scripts/scan_sim.py on the third pass's routed netlists |
-| flat timing | run in every mode | not run on the third pass; second pass: func SS -227.3 ps setup, -350.1 ps hold | scripts/flat_timing.sh, record "Second route of the top" |
-| static IR drop, top | 1.8% from the bumps | not judged in the third pass (the tile's report was missing when the top's check ran); second pass: 0.48% (workload), 0.60% (shift) | `bira_top-workload` run, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
-| DRC, LVS | clean | fail on the router's markers at both levels | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
+| tile cells | about 24,000 | 31,919 logic cells at sign-off (35,825 synthesized) | `bira_tile-workload` run, record "Fifth route of the tile" |
+| tile setup / hold, SS | met | -62.9 ps (223 endpoints) / met (+2.3 ps) | `bira_tile-workload` run, record "Fifth route of the tile"; signoff/pending `bira_tile:slack` |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.601 mW func, 0.192% (fifth route); shift 8.368 mW, 0.057% (third pass, `--only power,ir`) | `bira_tile-workload` run, record "Fifth route of the tile" |
+| top setup, SS, func | met | -37.2 ps (137 endpoints: the counters' served clear into their clock gate enables; registered since in the RTL) | `bira_top-workload` run, record "Fourth route of both levels" |
+| top hold, func and shift | met | met in every mode and corner (+3.8 ps, shift SS) | same run |
+| clock port skew | at most 41.65 ps | top 42.6 ps at SS (7 of 555 port registers, fourth pass); tile 64.2 ps at SS (65 of 119, fifth route) | `bira_top-workload` and `bira_tile-workload` runs |
+| clock pin slew, TT | at most 60 ps | tile 63.6 ps (4 pins, fifth route), top 67.85 ps (5 pins, fourth pass) | `bira_tile-workload` and `bira_top-workload` runs |
+| SLVT share | at most 32% | 4.22% (tile), 4.22% (top with tiles) | scripts/check_slvt.py on both final netlists of the fourth pass |
+| scan shift simulation | every chain | 18 of 18 chains (8,061 vectors) | scripts/scan_sim.py on the fourth pass's routed netlists |
+| flat timing | run in every mode | func SS setup -140.8 ps (the tile's), hold -9.9 ps into a tile; shift and capture SS -70.4 and -19.0 ps; FF met | scripts/flat_timing.sh on the fourth pass, record "Fourth route of both levels" |
+| static IR drop, top | 1.8% from the bumps | 0.374% (workload, 35.95 mW); shift 0.123% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, fourth pass, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| DRC, LVS | clean | tile 11 DRC markers and 18 shorts (fifth route); top fails on the router's markers and lost patches (fourth pass) | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
 
 ## Using the repository
 
