@@ -87,6 +87,8 @@ OPEN, 20 checks passed, six open under their pending rows.
     OPEN  drc          M4.S.2 (7), M4.AUX.3 (2), V4.S.1-2-3 (2)
     OPEN  lvs          18 shorts
     PASS  power 3.601 mW (TT, workload), ir 0.192% (at most 0.6)
+    shift workload (--only power,ir -D workload=shift -D power_mode=shift):
+          power 9.003 mW, ir 0.105%
     PASS  bench (16 of 16, latency 10), mutants, coverage, gatesim, equiv, rtl, crossings and the rest
 
 ==========================  ===================  ===================
@@ -103,6 +105,7 @@ port skew, SS               44.7 ps (7 of 119)   64.2 ps (65 of 119)
 slew over 0.32 ns, SS       12 pins              33 pins
 cells (placed, no fill)     38,818               40,028
 power, workload             3.284 mW             3.601 mW
+power, shift                not run              9.003 mW (0.105%)
 IR drop                     0.164%               0.192%
 ==========================  ===================  ===================
 

@@ -44,7 +44,7 @@ figure.
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile cells | about 24,000 | 31,919 logic cells at sign-off (35,825 synthesized) | `bira_tile-workload` run, record "Fifth route of the tile" |
 | tile setup / hold, SS | met | -62.9 ps (223 endpoints) / met (+2.3 ps) | `bira_tile-workload` run, record "Fifth route of the tile"; signoff/pending `bira_tile:slack` |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.601 mW func, 0.192% (fifth route); shift 8.368 mW, 0.057% (third pass, `--only power,ir`) | `bira_tile-workload` run, record "Fifth route of the tile" |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.601 mW func, 0.192%; shift 9.003 mW, 0.105% (fifth route) | `bira_tile-workload` run and `--only power,ir` in shift, record "Fifth route of the tile" |
 | top setup, SS, func | met | -37.2 ps (137 endpoints: the counters' served clear into their clock gate enables; registered since in the RTL) | `bira_top-workload` run, record "Fourth route of both levels" |
 | top hold, func and shift | met | met in every mode and corner (+3.8 ps, shift SS) | same run |
 | clock port skew | at most 41.65 ps | top 42.6 ps at SS (7 of 555 port registers, fourth pass); tile 64.2 ps at SS (65 of 119, fifth route) | `bira_top-workload` and `bira_tile-workload` runs |
