@@ -35,8 +35,9 @@ First review
        (5,3) then (9,3, last) reported row 5 only, a single-fail region reported
        a stale entry, and a diagonal of six pivots then (3,0, last) took unit 0.
      - The closing register is loaded one cycle after the last entry is
-       written. There is no write bypass, and the latency is 10 cycles (9
-       before the compare stage; specification, "Pipeline and latency").
+       written. There is no write bypass, and the latency is 11 cycles (9
+       before the compare stage and the engine's packing register;
+       specification, "Pipeline and latency").
      - bench run ``directed``; model tests of the three streams
    * - R3
      - high
@@ -87,7 +88,7 @@ First review
      - The coverage and completion step runs about 843 ps in RVT at SS before
        derate and uncertainty, against 833 ps.
      - Logic is mapped to LVT, flip-flops and clock buffers stay RVT, and SLVT
-       is used only where LVT misses. Two spare latency cycles allow a split.
+       is used only where LVT misses. One spare latency cycle is left for a split.
      - placed timing of the tile at SS in the run table
    * - R9
      - medium

@@ -232,15 +232,24 @@ and the copy happens one cycle later, so a copy always contains it.
 Engine
 ~~~~~~
 
-The engine evaluates one closing register in three cycles:
+The engine evaluates one closing register in three cycles and packs the result
+in a fourth:
 
 1. coverage of each unit's pivot lines and the slot 4 stage,
 2. the slot 5 stage,
-3. selection into the tile's result stage.
+3. selection of the winning unit or the fallback, which gives the line of each
+   slot and whether it is a spare row or a spare column, into the packing
+   register,
+4. packing of those lines into the result word, from the packing register into
+   the tile's result stage.
 
-The closing register can be loaded again at the end of the third cycle, so the
-engine takes a new region every three cycles. If the tile's result stage is
-full, the third cycle repeats until it has room.
+The packing register holds the slot lines, the status and the region, so the
+closing register can be loaded again at the end of the third cycle, and the
+engine takes a new region every three cycles. The fourth cycle of one region
+overlaps the first cycle of the next. The packing register holds one result.
+If it is still full at the end of the third cycle, because the tile's result
+stage has not taken the previous result, the third cycle repeats until it has
+room.
 
 Pipeline and latency
 --------------------
@@ -259,15 +268,16 @@ edge  register loaded
 5     closing register
 6     unit coverage after the pivot lines and the slot 4 stage
 7     slot 5 stage
-8     tile result stage
-9     top result buffer
-10    result output register (``res_valid`` rises)
+8     engine packing register (slot lines of the winning unit)
+9     tile result stage
+10    top result buffer
+11    result output register (``res_valid`` rises)
 ====  =====================================================================
 
-So the result of a region leaves 10 cycles after its last fail entered, against
+So the result of a region leaves 11 cycles after its last fail entered, against
 12 allowed without contention. The compare stage took one of the three spare
-cycles, and the two left leave room to split the coverage stage if timing asks
-for it.
+cycles and the packing register another, so one is left for a split of the
+coverage stage if timing asks for it.
 
 Every stage between two registers is a valid/ready stage with two entries
 and a registered ready. A record passes through an empty stage in one cycle. A
@@ -297,8 +307,9 @@ A lane accepts one record per cycle while its tile is not stalled, which is
   least one is closed. It waits until the engine copies a closed analyzer.
 * A record would end a region while the close queue is full.
 * Results back up. With ``res_ready`` low, the output register, the top result
-  buffer and the tile result stage fill, the engine's third cycle then waits,
-  the close queue fills, and the two cases above follow.
+  buffer, the tile result stage and the engine's packing register fill, the
+  engine's third cycle then waits, the close queue fills, and the two cases
+  above follow.
 
 Because the engine takes a region every three cycles, a lane runs at the full
 rate while its regions have three or more records each and results drain, as

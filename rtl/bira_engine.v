@@ -1,8 +1,11 @@
 // Shared evaluation engine of a tile.
 // A closed region is copied into the closing register and the twenty
 // coverage units evaluate it over cycles 1 and 2. In cycle 3 the lowest
-// successful unit, or the fallback for three pivots or fewer, is turned into
-// the result word, and cycle 3 repeats until the result stage takes it.
+// successful unit, or the fallback for three pivots or fewer, gives the line
+// of each slot and whether it takes a spare row or column, and these are
+// registered. Cycle 3 repeats until that register has room. In cycle 4 the
+// lines are packed into the result word while the units already evaluate the
+// next region.
 module bira_engine (
   input  wire          clk,
   input  wire          rst_n,
@@ -32,21 +35,27 @@ module bira_engine (
   reg cover_phase;
   reg complete_phase;
   reg select_phase;
+  reg pack_valid;
 
-  assign load_ready = rst_n & ~cover_phase & ~complete_phase & (~select_phase | result_ready);
-  assign result_valid = rst_n & select_phase;
+  wire pack_ready = ~pack_valid | result_ready;
+
+  assign load_ready = rst_n & ~cover_phase & ~complete_phase & (~select_phase | pack_ready);
+  assign result_valid = rst_n & pack_valid;
 
   wire load = load_valid & load_ready;
+  wire pack_load = select_phase & pack_ready;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       cover_phase <= 1'b0;
       complete_phase <= 1'b0;
       select_phase <= 1'b0;
+      pack_valid <= 1'b0;
     end else begin
       cover_phase <= load;
       complete_phase <= cover_phase;
-      select_phase <= complete_phase | (select_phase & ~result_ready);
+      select_phase <= complete_phase | (select_phase & ~pack_ready);
+      pack_valid <= pack_load | (pack_valid & ~result_ready);
     end
   end
 
@@ -289,22 +298,50 @@ module bira_engine (
     end
   endfunction
 
-  wire [17:0] row_picks = spare_picks(row_lines);
-  wire [17:0] col_picks = spare_picks(col_lines);
-
-  // result word
   wire [2:0] status = ~analyzed ? closed_status :
                       (unit_found | ~pivot_exists[3]) ? 3'd0 : UNREPAIRABLE;
 
+  // Packing register
+  // Holds everything the packing reads, so the closing register can take the
+  // next region on the edge that loads it.
+  wire pack_clk;
+
+  bira_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (pack_load),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clk)
+  );
+
+  reg [59:0] pack_slot_row;
+  reg [35:0] pack_slot_col;
+  reg [5:0]  pack_row_lines;
+  reg [5:0]  pack_col_lines;
+  reg [2:0]  pack_status;
+  reg [6:0]  pack_region;
+
+  always @(posedge pack_clk) begin
+    pack_slot_row <= slot_row;
+    pack_slot_col <= slot_col;
+    pack_row_lines <= row_lines;
+    pack_col_lines <= col_lines;
+    pack_status <= status;
+    pack_region <= region;
+  end
+
+  // result word
+  wire [17:0] row_picks = spare_picks(pack_row_lines);
+  wire [17:0] col_picks = spare_picks(pack_col_lines);
+
   assign result = {
-    region,
-    status,
-    spare_row(row_picks[5:0], slot_row),
-    spare_row(row_picks[11:6], slot_row),
-    spare_row(row_picks[17:12], slot_row),
-    spare_col(col_picks[5:0], slot_col),
-    spare_col(col_picks[11:6], slot_col),
-    spare_col(col_picks[17:12], slot_col)
+    pack_region,
+    pack_status,
+    spare_row(row_picks[5:0], pack_slot_row),
+    spare_row(row_picks[11:6], pack_slot_row),
+    spare_row(row_picks[17:12], pack_slot_row),
+    spare_col(col_picks[5:0], pack_slot_col),
+    spare_col(col_picks[11:6], pack_slot_col),
+    spare_col(col_picks[17:12], pack_slot_col)
   };
 
 endmodule

@@ -6,7 +6,7 @@ module bira_tb;
   localparam int MAX_RESULTS = 1024;
   localparam int HISTORY = 1 << 16;
   localparam int HISTORY_MASK = HISTORY - 1;
-  localparam int SPEC_LATENCY = 10;
+  localparam int SPEC_LATENCY = 11;
   localparam int ONEFAIL_BUFFERED = 12;
   localparam int RANDOM_PASSES = 2;
   localparam logic [31:0] END_OF_RECORDS = 32'hffff_ffff;
@@ -1490,8 +1490,10 @@ module bira_tb;
     rst_n = 1'b1;
     wait_core_ready(1'b1);
     expect_read(ADDR_ID, id_value(), 1'b0, 1, "ID in capture mode");
+    // The full hold of the random ready phases lasts 256 edges, longer than
+    // the usual 200 without a transfer.
     ready_mode = READY_RANDOM;
-    run_case("capture", 200);
+    run_case("capture", 400);
     check_counters("capture counters");
   endtask
 

@@ -39,7 +39,7 @@ figure.
 | target | specified | measured | run |
 |---|---|---|---|
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run of the fourth pass (RTL with the compare stage) |
-| latency, last fail to result | at most 12 cycles | 10 cycles (9 before the compare stage) | same run |
+| latency, last fail to result | at most 12 cycles | 10 cycles with the compare stage; 11 in the RTL since (the engine's packing register, benches only) | same run |
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs of the fourth pass |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile cells | about 24,000 | 31,919 logic cells at sign-off (35,825 synthesized) | `bira_tile-workload` run, record "Fifth route of the tile" |
