@@ -83,11 +83,11 @@ endef
 
 SYNTH_SETTINGS     := ^export (DESIGN|VERILOG|SYNTH|ABC|ADDER|ASAP7_USE_VT|CORNER |SDC_FILE|ADDITIONAL)
 FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE)|.*FLOORPLAN|FOOTPRINT|PDN|MACRO|.*ROUTING_LAYER)
-PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN)
-CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE)
+PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN|SLEW_MARGIN|CAP_MARGIN)
+CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD)
 ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR)
-CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl timing_view.tcl)
-TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl port_balance.tcl)
+CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl timing_view.tcl port_balance.tcl)
+TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl)
 
 # Timing repair on the routed database (route_repair.tcl), by level. It routes every net again, so
 # it doubles detailed routing: the top has it, the tile, whose route takes over an hour, does not.

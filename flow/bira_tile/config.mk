@@ -59,6 +59,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.04
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Slew and capacitance repaired with 10% to spare: on placement estimates the fifth route's repair
+# left 33 pins over the 0.32 ns slew limit once routed (worst 0.331 ns at SS).
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/scan_enable_net.tcl
 export POST_RESIZE_TCL        = $(BIRA_FLOW)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(BIRA_FLOW)/scripts/supply_connect.tcl
@@ -68,6 +72,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export BIRA_FLOW_SDC          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(BIRA_FLOW)/scripts/cts_setup.tcl
+# Port registers balanced about their mean arrival after the tree (cts_repair.tcl, port_balance.tcl)
+export BIRA_PORT_BALANCE      = 1
 export POST_CTS_TCL           = $(BIRA_FLOW)/scripts/cts_repair.tcl
 # Leaf clusters of the stock size left 64 ps of slew at TT on 18 pins of the pair registers' gated
 # clocks (limit 60), so leaf clusters are smaller.

@@ -62,6 +62,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Slew and capacitance repaired with 10% to spare: one pin of the fourth route ended at 24.0 fF
+# (at most 23.04) after the repair on the routed wires.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/top_release_regions.tcl
 export POST_RESIZE_TCL        = $(BIRA_FLOW)/scripts/place_repair.tcl
 # Global placement leaves a few cells over the tiles; legalization may carry them a tile's width.
@@ -80,8 +84,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 # Repair margins
+# Flat timing of the fourth route read hold from the spine into u_tile3 at -9.9 ps and from the
+# tile resets into u_tile4 at -19.0 ps (SS), where sign-off with the tiles' views read +3.8 ps at
+# worst: hold gets 15 ps after the tree and on the routed wires.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
+export BIRA_REPAIR_HOLD_MARGIN = 15
 export BIRA_HOLD_BUFFER_PERCENT = 40
 # Port registers are balanced again on the routed wires (route_repair.tcl).
 export BIRA_PORT_BALANCE = 1

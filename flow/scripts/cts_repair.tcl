@@ -13,6 +13,14 @@ if {![info exists ::clock_slew_done]} {
   source [file join [file dirname [info script]] clock_slew.tcl]
 }
 
+# Port registers of a level that sets BIRA_PORT_BALANCE, unless its own balance ran already (the top
+# balances in tile_balance.tcl). The tile had no balance through its fifth route, where the result
+# stage's gated branches trailed the mean of its port registers by 64 ps at SS (at most 41.65).
+if {[info exists ::env(BIRA_PORT_BALANCE)] && ![info exists ::port_balance_done]} {
+  source [file join [file dirname [info script]] port_balance.tcl]
+  port_balance 20.0 port_balance {estimate_parasitics -placement}
+}
+
 # Slack on the tree before repair
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \

@@ -74,4 +74,5 @@ proc port_balance {target prefix update} {
   }
   puts [format "Port balance: %d port registers of clk, %.1f to %+.1f ps about their mean, %d buffers" \
     [llength $port_pins] $spread_low $spread_high $added]
+  set ::port_balance_done 1
 }

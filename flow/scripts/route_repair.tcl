@@ -71,7 +71,13 @@ if {$mode eq "func"} {
   repair_design -verbose
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_last_gasp -verbose
 }
-repair_timing -hold -hold_margin 5 -verbose
+# The hold margin is BIRA_REPAIR_HOLD_MARGIN (5 ps unless set): the top sets more, since flat timing
+# read hold into the tiles up to 14 ps worse than sign-off with the tiles' views did.
+set hold_margin 5
+if {[env_var_exists_and_non_empty BIRA_REPAIR_HOLD_MARGIN]} {
+  set hold_margin $::env(BIRA_REPAIR_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Unchanged cells stay where they are while the rest is legalized
 set fixed {}
