@@ -93,6 +93,10 @@ TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl ti
 # it doubles detailed routing: the top has it, the tile, whose route takes over an hour, does not.
 ROUTE_REPAIR_bira_top  ?= 1
 ROUTE_REPAIR_bira_tile ?= 0
+# The tile's last slew, setup and hold misses are mended by an ECO on its routed wires instead
+# (route_eco.tcl), which routes only the nets whose pins changed.
+ROUTE_ECO_bira_top  ?= 0
+ROUTE_ECO_bira_tile ?= 1
 
 # Routing to GDS of a level: global route, detailed route with fill cells, timing repair on the
 # routed database (route_repair.tcl), final report and GDS. Each step starts from the database
@@ -122,6 +126,12 @@ ifeq ($(ROUTE_REPAIR_$(1)),1)
 else
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_route do-5_route.sdc)
 endif
+ifeq ($(ROUTE_ECO_$(1)),1)
+	for step in extract repair; do \
+	  $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) \
+	    RUN_LOG_NAME_STEM=5_5_route_eco_$$$$step BIRA_ECO_STEP=$$$$step) || exit 1; \
+	done
+endif
 
 $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-finish)
@@ -139,7 +149,7 @@ $(eval $(call stage_stamp,bira_tile,floorplan,$(addprefix flow/scripts/,tile_die
 $(eval $(call stage_stamp,bira_tile,place,$(COMMON_PLACE_HOOKS),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,cts,$(CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
 
 .PHONY: synth-tile floorplan-tile gp-tile place-tile image-tile abstract-tile cts-tile grt-tile route-tile final-tile views-tile
 synth-tile: $(TILE_REPORTS)/synth_cells_by_unit.rpt

@@ -1,0 +1,153 @@
+# ECO on the routed level
+# Slew, setup and hold are repaired on extracted wires, and only the nets whose pins changed are
+# routed again, into the wiring that the router left. The extraction runs in a session of its own
+# (BIRA_ECO_STEP = extract), because extract_parasitics drops the router's patches from the
+# session's database, and a database written after it lost 16,955 minimum-area patches on the
+# top's fourth route. The repair session (BIRA_ECO_STEP = repair) reads that SPEF and keeps the
+# patches. The routed database before the ECO is kept as 5_4_route_pre_eco.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source [file join [file dirname [info script]] timing_view.tcl]
+
+set step $::env(BIRA_ECO_STEP)
+set input $::env(RESULTS_DIR)/5_4_route_pre_eco.odb
+set spef $::env(RESULTS_DIR)/5_4_route_pre_eco.spef
+if {$step eq "extract"} {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $input
+  read_db $input
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+} elseif {$step ne "repair"} {
+  error "unknown ECO step $step"
+}
+
+read_db $input
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(BIRA_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set report $::env(REPORTS_DIR)/5_route_eco.rpt
+proc eco_summary {report label} {
+  set out [open $report a]
+  puts $out [format "%-6s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $out
+}
+file delete $report
+eco_summary $report before
+
+# Cells and net pins before the repair
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Port registers of a level that sets BIRA_PORT_BALANCE, balanced again on the extracted tree. The
+# tile's sixth route came out 42.5 ps from the mean at SS on two of them (at most 41.65), where
+# the balance after the tree had read +29.3 ps on placement parasitics.
+if {[info exists ::env(BIRA_PORT_BALANCE)]} {
+  source [file join [file dirname [info script]] port_balance.tcl]
+  port_balance 15.0 eco_balance {}
+}
+
+set_dont_use [get_lib_cells *_ASAP7_75t_R]
+repair_design_helper
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Unchanged cells stay where they are while the rest is legalized
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# Nets of added, resized or moved cells, and nets whose pins changed, lose their wires
+set changed_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO: $changed cells added, resized or moved, $rerouted nets routed again"
+
+if {$changed} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Written before the extraction below, which would drop the patches
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+}
+eco_summary $report after
