@@ -136,7 +136,33 @@ if {$changed} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  detailed_route {*}$route_args
+
+  # The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
+  # touch, as it did on the tile's sixth route after twelve minutes of its second pass. Those nets
+  # lose their wires too, and the route runs again, at most three times.
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0 || $attempt == 2} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO: [$net getName] routed again for DRT-1231 at $pin"
+    }
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
