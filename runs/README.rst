@@ -249,6 +249,30 @@ taps and fill.
      - 40,028
      - 5,650.1
      - "Fifth route of the tile"
+   * - tile-route-6
+     - 9f40ffe RTL, be81d1f flow
+     - bira_tile
+     - detailed route, four passes; views; sign-off, workload (shift: power and IR)
+     - -33.2 (sign-off, SS)
+     - -2,014 (289 endpoints)
+     - +5.3 (sign-off, all modes)
+     - 0 at global route
+     - 79 router markers (74 in sign-off, 2 in the GDS)
+     - 40,085
+     - 5,676.3
+     - "Sixth route of the tile, fifth of the top"
+   * - top-route-5
+     - 9f40ffe RTL, be81d1f flow
+     - bira_top
+     - detailed route, one pass; repair on the routed wires; sign-off, workload (shift: power and IR)
+     - -58.3 (sign-off, SS)
+     - -302 (37 endpoints)
+     - -3.1 (sign-off, func FF, res_ready)
+     - 0 at global route
+     - 742 router markers (534 in sign-off, 54 in the GDS)
+     - 22,457 and 8 tiles
+     - 3,107.7
+     - "Sixth route of the tile, fifth of the top"
 
 The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
 workload run and a latency of 9 cycles in every uncontended result. The tile's
@@ -265,5 +289,8 @@ The third pass: "Third route of both levels" (route-3.rst).
 The fourth pass: "Fourth route of both levels" (route-4.rst). Its top run is
 the `bira_top-workload` row of runs/signoff.csv; its tile run's row was
 replaced by the next one, and its figures stand in that record.
-The fifth route of the tile: "Fifth route of the tile" (route-5.rst), the
-`bira_tile-workload` row of runs/signoff.csv.
+The fifth route of the tile: "Fifth route of the tile" (route-5.rst). Its
+figures stand in that record.
+The sixth route of the tile and the fifth of the top: "Sixth route of the
+tile, fifth of the top" (route-6.rst), the `bira_tile-workload`,
+`bira_top-workload` and both `-shift` rows of runs/signoff.csv.

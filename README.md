@@ -12,48 +12,47 @@ register port and test control.
 
 ![bira_top after routing](runs/pictures/bira_top_route.png)
 
-The picture shows `bira_top` after its fourth route (record "Fourth route of
-both levels" in runs/, from the flow's final report of that run): eight tiles
-in two columns, the top's logic in the spine and the south band, and the
-router's remaining markers (white) after the repair on its routed wires. The
-routed tile is runs/pictures/bira_tile_route.png from the tile's fifth route
-(record "Fifth route of the tile"), the placed tile runs/bira_tile_place.png
+The picture shows `bira_top` after its fifth route (record "Sixth route of
+the tile, fifth of the top" in runs/, from the flow's final report of that
+run): eight tiles in two columns, the top's logic in the spine and the south
+band, and the router's remaining markers (white) after the repair on its
+routed wires. The routed tile is runs/pictures/bira_tile_route.png from the
+tile's sixth route (same record), the placed tile runs/bira_tile_place.png
 and the placed top runs/pictures/bira_top_place.png.
 
 ## Status
 
-The design is **not signed off**. The fourth pass (record "Fourth route of
-both levels") routed both levels and ran a whole `signoff run` on each. The
-top came out SIGNOFF FAIL (19 checks passed): it meets hold in every mode,
-misses setup by 37.2 ps, has one pin over its capacitance limit, and two
-pending rows that no longer fail (power and IR now pass). Its router markers
-came from lost patches, which a flow fix now prevents. The tile was then built
-again with its compare stage (RTL ab65486, latency 10 cycles) and routed in
-four passes (record "Fifth route of the tile"). It is SIGNOFF OPEN with 20
-checks passed, misses setup by 62.9 ps in the engine's packing, and shows 11
-DRC markers. The top has not yet been rebuilt on that tile, and the engine's
-packing register (latency 11 cycles) is in the RTL but in no layout. RTL
-freeze is not declared. signoff/pending lists every open item with its
-figure.
+The design is **not signed off**. Both levels were built again from
+synthesis on RTL 9f40ffe, with the engine's packing register (latency 11
+cycles) and the counters' registered clear (record "Sixth route of the tile,
+fifth of the top"). The tile is SIGNOFF OPEN with 20 checks passed: it misses
+setup by 33.2 ps in the engine, port skew by 0.9 ps and the slew limit on 18
+pins, and shows 74 router markers and 2 DRC markers. The top is SIGNOFF FAIL
+with 21 checks passed, and its two failures are pending rows that no longer
+fail (macros and electrical, now removed). It misses setup by 58.3 ps in the
+counters, hold by 3.1 ps at one input port, and port skew by 0.5 ps at FF.
+An ECO on the tile's routed wires has been written and has not yet finished
+a run. RTL freeze is not declared. signoff/pending lists every open item with
+its figure.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run of the fourth pass (RTL with the compare stage) |
-| latency, last fail to result | at most 12 cycles | 10 cycles with the compare stage; 11 in the RTL since (the engine's packing register, benches only) | same run |
-| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs of the fourth pass |
+| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run of the fifth route of the top |
+| latency, last fail to result | at most 12 cycles | 11 cycles | same run |
+| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, record "Sixth route of the tile, fifth of the top" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile cells | about 24,000 | 31,919 logic cells at sign-off (35,825 synthesized) | `bira_tile-workload` run, record "Fifth route of the tile" |
-| tile setup / hold, SS | met | -62.9 ps (223 endpoints) / met (+2.3 ps) | `bira_tile-workload` run, record "Fifth route of the tile"; signoff/pending `bira_tile:slack` |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.601 mW func, 0.192%; shift 9.003 mW, 0.105% (fifth route) | `bira_tile-workload` run and `--only power,ir` in shift, record "Fifth route of the tile" |
-| top setup, SS, func | met | -37.2 ps (137 endpoints: the counters' served clear into their clock gate enables; registered since in the RTL) | `bira_top-workload` run, record "Fourth route of both levels" |
-| top hold, func and shift | met | met in every mode and corner (+3.8 ps, shift SS) | same run |
-| clock port skew | at most 41.65 ps | top 42.6 ps at SS (7 of 555 port registers, fourth pass); tile 64.2 ps at SS (65 of 119, fifth route) | `bira_top-workload` and `bira_tile-workload` runs |
-| clock pin slew, TT | at most 60 ps | tile 63.6 ps (4 pins, fifth route), top 67.85 ps (5 pins, fourth pass) | `bira_tile-workload` and `bira_top-workload` runs |
-| SLVT share | at most 32% | 4.22% (tile), 4.22% (top with tiles) | scripts/check_slvt.py on both final netlists of the fourth pass |
-| scan shift simulation | every chain | 18 of 18 chains (8,061 vectors) | scripts/scan_sim.py on the fourth pass's routed netlists |
-| flat timing | run in every mode | func SS setup -140.8 ps (the tile's), hold -9.9 ps into a tile; shift and capture SS -70.4 and -19.0 ps; FF met | scripts/flat_timing.sh on the fourth pass, record "Fourth route of both levels" |
-| static IR drop, top | 1.8% from the bumps | 0.374% (workload, 35.95 mW); shift 0.123% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, fourth pass, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
-| DRC, LVS | clean | tile 11 DRC markers and 18 shorts (fifth route); top fails on the router's markers and lost patches (fourth pass) | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
+| tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, record "Sixth route of the tile, fifth of the top"; signoff/pending `lock_planned_cells` |
+| tile setup / hold, SS | met | -33.2 ps (289 endpoints) / met (+5.3 ps) | `bira_tile-workload` run, same record; signoff/pending `bira_tile:slack` |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.627 mW func, 0.167%; shift 8.916 mW, 0.110% | `bira_tile-workload` run and `--only power,ir` in shift, same record |
+| top setup, SS, func | met | -58.3 ps (37 endpoints: each lane's clear flip-flop into its counters' gate enables, behind hold buffers) | `bira_top-workload` run, same record |
+| top hold, func and shift | met | -3.1 ps at func FF (res_ready, 2 endpoints); shift met | same run |
+| clock port skew | at most 41.65 ps | top 42.2 ps at FF (5 of 555 port registers); tile 42.5 ps at SS (2 of 119) | `bira_top-workload` and `bira_tile-workload` runs, same record |
+| clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 54.1 ps) | same runs |
+| SLVT share | at most 32% | 1.27% (tile), 1.52% (top with tiles) | `make slvt` on both sign-off netlists, same record |
+| scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, same record |
+| flat timing | run in every mode | through the tile ports hold -3.7 ps (func FF), setup met; tiles as signed off; the top's port paths -72.2 ps setup and -43.6 ps hold, budgets counted from a mean that takes in the tiles' registers | scripts/flat_timing.sh, same record |
+| static IR drop, top | 1.8% from the bumps | 0.535% (workload, 38.96 mW) | `bira_top-workload` run, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| DRC, LVS | clean | tile 2 DRC markers and 10 shorts; top 54 DRC markers (4 rules) and 19 shorts | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
 
 ## Using the repository
 
@@ -75,7 +74,9 @@ Other targets: `make cases` regenerates the bench's cases from the model.
 top. A stage runs again when the content of its scripts or settings changes.
 The top's route is repaired on its routed wires (flow/scripts/route_repair.tcl),
 which routes every net again; `ROUTE_REPAIR_bira_tile=1` adds the same to the
-tile. `make
+tile. The tile's last misses are left to an ECO on its routed wires
+(flow/scripts/route_eco.tcl, `ROUTE_ECO_bira_tile=1`), which routes only the
+nets whose pins changed; it has not yet finished a run. `make
 power-estimate` estimates both placed levels, `make stil` writes
 dft/bira_top.stil from the chain reports, and `make signoff`
 (scripts/signoff.sh) rebuilds both levels to GDS and runs the command at both
