@@ -233,5 +233,8 @@ had not touched. The retry that routes such nets again was added and started
 on the same repair, but had not finished when this record was written. So
 neither level has been signed off on the repaired tile. The top was not
 given more router passes, and its setup miss in the counters has no fix yet.
-The shift workload's power and IR of the top are in the next section if that
-run ended in time.
+
+The top's shift workload (``--only power,ir -D workload=shift -D
+power_mode=shift``) read 5.446 mW and 0.179% of drop (VDD), with the tiles'
+power left out as before, so it is an estimate (fourth route: 4.916 mW and
+0.123%).

@@ -51,7 +51,7 @@ its figure.
 | SLVT share | at most 32% | 1.27% (tile), 1.52% (top with tiles) | `make slvt` on both sign-off netlists, same record |
 | scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, same record |
 | flat timing | run in every mode | through the tile ports hold -3.7 ps (func FF), setup met; tiles as signed off; the top's port paths -72.2 ps setup and -43.6 ps hold, budgets counted from a mean that takes in the tiles' registers | scripts/flat_timing.sh, same record |
-| static IR drop, top | 1.8% from the bumps | 0.535% (workload, 38.96 mW) | `bira_top-workload` run, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| static IR drop, top | 1.8% from the bumps | 0.535% (workload, 38.96 mW); shift 0.179% with the tiles' power left out (estimate) | `bira_top-workload` run, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
 | DRC, LVS | clean | tile 2 DRC markers and 10 shorts; top 54 DRC markers (4 rules) and 19 shorts | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
 
 ## Using the repository
