@@ -278,6 +278,29 @@ def skip(lane, rng, regions):
     return stream
 
 
+# A record of a skipped region is dropped at the full rate, so each lane offers one
+# of them 2^19 times in a row and its FAILS counter passes bit 19. The bench takes
+# the repeats from offers.hex. The region number opens again after its last fail.
+COUNT_OFFERS = 1 << 19
+
+
+def count(lane, rng, regions):
+    stream = Stream()
+    numbers = rng.sample(range(128), regions + 1)
+    held = {number: repairable_region(rng, rng.randint(3, 8)) for number in numbers[:regions]}
+    skipped = numbers[regions]
+    for number, fails in held.items():
+        stream.send(number, *fails.pop(0))
+    stream.send(skipped, *repairable_region(rng, 1)[0])
+    stream.send(skipped, rng.randrange(1024), rng.randrange(64))
+    stream.repeat(COUNT_OFFERS)
+    stream.send(skipped, rng.randrange(1024), rng.randrange(64), last=True)
+    for number, fails in held.items():
+        stream.send_region(number, fails)
+    stream.send_region(skipped, repairable_region(rng, 4), idle=4)
+    return stream
+
+
 # random traffic with regions that the completion slots, a full line or a crowded store decide
 def analysis_plan(rng, lane, completions, near, low, fallback, probes, dense):
     """Builders and arguments of the decided regions of one lane, in random order.
@@ -337,6 +360,7 @@ CASES = {
                               dense=[REPAIRED, REPAIRED, STORE_OVERFLOW, UNREPAIRABLE]),
     "units": units,
     "short": random_traffic(40, completions=8, near=4, low=2, fallback=2, probes=4, dense=[REPAIRED]),
+    "count": count,
 }
 
 
@@ -347,7 +371,8 @@ def build(name, regions):
         rng = random.Random(f"{name}/{lane}")
         stream = CASES[name](lane, rng, regions)
         assert not stream.open_regions(), f"{name} lane {lane} leaves regions open"
-        results, counts = run_lane(stream.records(), regions)
+        assert len(stream.offers) <= 1, f"{name} lane {lane} repeats more than one record"
+        results, counts = run_lane(stream.records(), regions, stream.offers)
         lanes.append((stream, results, counts))
     return lanes
 
@@ -364,6 +389,11 @@ def case_files(name, lanes, regions):
             [generated, f"case {name}, lane {lane}: expected results in order"],
             [result.word() for result in results], 16, END_OF_RESULTS)
         counters += counts
+    repeats = [next(iter(stream.offers.items()), (0, 1)) for stream, _, _ in lanes]
+    if any(offers > 1 for _, offers in repeats):
+        files["offers.hex"] = format_words(
+            [generated, f"case {name}: record index and offers in a row for lanes 0 to 7"],
+            [word for repeat in repeats for word in repeat], 8)
     files["counts.hex"] = format_words(
         [generated, f"case {name}: fails, regions, unrepairable, skipped for lanes 0 to 7"], counters, 8)
     return files

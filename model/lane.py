@@ -42,6 +42,14 @@ class Lane:
         verdict = analyzer.evaluate()
         return self.emit(Result(region, verdict.status, verdict.rows, verdict.columns))
 
+    def accept_offers(self, record, offers):
+        """Take one record offers times in a row and return the results it closes."""
+        if record.region in self.skipped and not record.last:
+            self.fails += offers
+            return []
+        results = [self.accept(record) for _ in range(offers)]
+        return [result for result in results if result is not None]
+
     def emit(self, result):
         self.results += 1
         if result.status in (PIVOT_OVERFLOW, STORE_OVERFLOW, UNREPAIRABLE):
@@ -54,14 +62,15 @@ class Lane:
         return (self.fails, self.results, self.unrepairable, self.skipped_regions)
 
 
-def run_lane(records, regions=2):
-    """Results and counters of one lane for records given as Record or 24-bit words."""
+def run_lane(records, regions=2, offers=None):
+    """Results and counters of one lane for records given as Record or 24-bit words.
+
+    offers maps a record's index to the number of times it is offered in a row.
+    """
     lane = Lane(regions)
     results = []
-    for record in records:
+    for index, record in enumerate(records):
         if not isinstance(record, Record):
             record = Record.from_word(record)
-        result = lane.accept(record)
-        if result is not None:
-            results.append(result)
+        results += lane.accept_offers(record, (offers or {}).get(index, 1))
     return results, lane.counts()

@@ -855,6 +855,7 @@ class Stream:
     def __init__(self):
         self.entries = []
         self.pending_idle = 0
+        self.offers = {}
 
     def wait(self, cycles):
         self.pending_idle += cycles
@@ -864,6 +865,10 @@ class Stream:
         assert 0 <= idle <= MAX_IDLE, idle
         self.pending_idle = 0
         self.entries.append((idle, Record(last, region, row, column)))
+
+    def repeat(self, offers):
+        """Offer the record sent last that many times in a row."""
+        self.offers[len(self.entries) - 1] = offers
 
     def send_region(self, region, fails, idle=0):
         for index, (row, column) in enumerate(fails):

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The project's test command: model, bench, mutants and coverage, the tile
 # through global placement with its checks, the early sign-off of both levels,
-# and the four-state reset simulation. Prints one line per step and a closing count.
+# the four-state reset simulation and the bench's long count run. Prints one line
+# per step and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/test
@@ -30,7 +31,12 @@ tile_results=build/flow/bira_tile/results/asap7/bira_tile/base
 top_results=build/flow/bira_top/results/asap7/bira_top/base
 run flow make --no-print-directory NUM_CORES=4 TILE_ABSTRACT_SOURCE=3_3_place_gp gp-tile abstract-tile synth-top &
 flow=$!
-run bench_top signoff run signoff/bira_top.toml -j 3 --only lock,design,bench --out build/test/signoff_top &
+# The count run takes about 90 s on one core, more than twice the 40 s that sign-off aims at for all
+# runs of design.json, so it runs here on the bench that bench_top has just built.
+(
+  run bench_top signoff run signoff/bira_top.toml -j 3 --only lock,design,bench --out build/test/signoff_top
+  run count scripts/count_run.sh build/test/signoff_top/bench/obj/bench
+) &
 bench_top=$!
 run mutants signoff run signoff/bira_top.toml -j 5 --only mutants --out build/test/mutants &
 mutants=$!
@@ -47,7 +53,7 @@ wait
 
 passed=0
 failed=0
-for name in model cases fourstate flow bench_top mutants coverage bench_tile early_tile early_top; do
+for name in model cases fourstate flow bench_top count mutants coverage bench_tile early_tile early_top; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (no status written)"
     failed=$((failed + 1))

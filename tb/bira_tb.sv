@@ -261,6 +261,9 @@ module bira_tb;
   bit   lane_run [LANES];
   int   lane_delay [LANES];
   int   lane_idle [LANES];
+  int   repeat_index [LANES];
+  int   repeat_left [LANES];
+  int   repeat_stalls [LANES];
   int   idle_mode = IDLE_FILE;
   int   idle_extra = 0;
   int   ready_mode = READY_HIGH;
@@ -313,7 +316,11 @@ module bira_tb;
   task automatic load_case(string name, int rotation = 0, bit accumulate = 1'b0);
     string path;
     // Lanes still point into the previous case until start_lanes.
-    for (int tile = 0; tile < LANES; tile++) lane_run[tile] = 1'b0;
+    for (int tile = 0; tile < LANES; tile++) begin
+      lane_run[tile] = 1'b0;
+      repeat_index[tile] = -1;
+      repeat_left[tile] = 0;
+    end
     for (int tile = 0; tile < LANES; tile++) begin
       int lane;
       lane = (tile + rotation) % LANES;
@@ -363,6 +370,23 @@ module bira_tb;
       expected_counts[i] = accumulate ? expected_counts[i] + count : count;
     end
     case_name = (rotation == 0) ? name : $sformatf("%s rotated by %0d", name, rotation);
+  endtask
+
+  // A case's offers.hex gives each lane one record that is offered that many times in a row.
+  task automatic load_offers(string name);
+    string path;
+    path = $sformatf("%s/%s/offers.hex", cases_dir, name);
+    for (int i = 0; i < 2 * LANES; i++) file32[i] = UNREAD32;
+    $readmemh(path, file32);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (file32[2 * lane] == UNREAD32 || file32[2 * lane + 1] == UNREAD32 || file32[2 * lane] >= in_count[lane]) begin
+        fail($sformatf("cannot read the offers of lane %0d from %s", lane, path));
+        finish_run();
+      end
+      repeat_index[lane] = int'(file32[2 * lane]);
+      repeat_left[lane] = int'(file32[2 * lane + 1]) - 1;
+      repeat_stalls[lane] = 0;
+    end
   endtask
 
   task automatic load_regions();
@@ -420,8 +444,13 @@ module bira_tb;
       if (lane_took[lane]) begin
         lane_took[lane] = 1'b0;
         lane_offer[lane] = 1'b0;
-        lane_index[lane]++;
-        lane_wait[lane] = (lane_index[lane] < in_count[lane]) ? idle_of(lane, lane_index[lane]) : 0;
+        if (lane_index[lane] == repeat_index[lane] && repeat_left[lane] > 0) begin
+          repeat_left[lane]--;
+          lane_wait[lane] = 0;
+        end else begin
+          lane_index[lane]++;
+          lane_wait[lane] = (lane_index[lane] < in_count[lane]) ? idle_of(lane, lane_index[lane]) : 0;
+        end
       end
       if (!lane_run[lane] || lane_index[lane] >= in_count[lane] || !hold_inputs) begin
         lane_offer[lane] = 1'b0;
@@ -564,6 +593,7 @@ module bira_tb;
     // lanes
     for (int lane = 0; lane < LANES; lane++) begin
       lane_took[lane] = fail_valid[lane] && fail_ready[lane];
+      if (fail_valid[lane] && !fail_ready[lane] && lane_index[lane] == repeat_index[lane]) repeat_stalls[lane]++;
       if (fail_valid[lane] && !fail_ready[lane] && count_stalls) begin
         stall_edges[lane]++;
         if (!stall_allowed[lane][lane_index[lane]]) stall_unexplained[lane]++;
@@ -1125,6 +1155,26 @@ module bira_tb;
     check_counters("random counters");
   endtask
 
+  // Each lane offers one record of a skipped region 2^19 times in a row. The
+  // tile drops them at the full rate, and FAILS counts past bit 19. The run
+  // takes about 90 s, more than all runs of design.json together may, so the
+  // test command runs it on its own.
+  task automatic run_count();
+    bring_up();
+    wait_core_ready(1'b1);
+    load_case("count");
+    load_offers("count");
+    core_cycles(1);
+    start_lanes();
+    wait_case(200);
+    drain(40);
+    for (int lane = 0; lane < LANES; lane++)
+      if (repeat_stalls[lane] != 0)
+        fail($sformatf("count lane %0d: fail_ready low in %0d cycles while the skipped region's record was offered",
+                       lane, repeat_stalls[lane]));
+    check_counters("count counters");
+  endtask
+
   // Drops rst_n about 2 ns before the APB edge that sees the setup phase of
   // a counter read, so the read is waiting when the APB domain sees the core
   // reset and the core cannot copy for it first.
@@ -1549,12 +1599,15 @@ module bira_tb;
     if ($value$plusargs("cases=%s", cases_dir)) ;
     if ($value$plusargs("seed=%d", seed)) lfsr = (seed == 0) ? 32'h1 : 32'(seed);
     trace = $test$plusargs("trace");
+    if (test_name == "count") watchdog_ns = 1000000.0;
     clk_high = real'(longint'(clk_period * 500.0 + 0.5)) / 1000.0;
     clk_low = clk_period - clk_high;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_run[lane] = 1'b0;
       lane_delay[lane] = 0;
       lane_idle[lane] = 0;
+      repeat_index[lane] = -1;
+      repeat_left[lane] = 0;
       in_count[lane] = 0;
       out_count[lane] = 0;
       out_index[lane] = 0;
@@ -1591,6 +1644,7 @@ module bira_tb;
       "test_exit": run_test_exit();
       "capture": run_capture();
       "shift": run_shift();
+      "count": run_count();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_edge);

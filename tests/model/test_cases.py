@@ -23,6 +23,15 @@ def lane_input(case, lane):
     return [(word >> 24, Record.from_word(word & 0xFFFFFF)) for word in words]
 
 
+def lane_offers(case, lane):
+    """{record index: offers in a row} of one lane, from the case's offers.hex if it has one."""
+    path = CASE_FOLDER / case / "offers.hex"
+    if not path.is_file():
+        return {}
+    index, offers = read_words(path)[2 * lane : 2 * lane + 2]
+    return {index: offers}
+
+
 def lane_output_words(case, lane):
     return read_words(CASE_FOLDER / case / f"lane{lane}_out.hex", END_OF_RESULTS)
 
@@ -49,7 +58,7 @@ def test_case_files(case):
 
         stimulus = lane_input(case, lane)
         assert all(idle < 0xFF for idle, _ in stimulus)
-        results, lane_counts = run_lane([record for _, record in stimulus], regions())
+        results, lane_counts = run_lane([record for _, record in stimulus], regions(), lane_offers(case, lane))
         assert [result.word() for result in results] == lane_output_words(case, lane)
         assert list(lane_counts) == counts[4 * lane : 4 * lane + 4]
 
@@ -76,6 +85,19 @@ def test_workload_keeps_six_pivots():
             if record.last:
                 assert len(analyzer.pivots) == 6 and analyzer.evaluate().status == REPAIRED
                 analyzer = Analyzer()
+
+
+def test_count_passes_bit_19_on_a_skipped_region():
+    for lane in range(LANES):
+        stimulus = [record for _, record in lane_input("count", lane)]
+        (index, offers), = lane_offers("count", lane).items()
+        model = Lane(regions())
+        for record in stimulus[:index]:
+            model.accept(record)
+        assert stimulus[index].region in model.skipped and not stimulus[index].last
+        _, counts = run_lane(stimulus, regions(), {index: offers})
+        assert counts[0] >= 1 << 19 and counts[0] - offers < 1 << 19
+        assert [result.status for result in lane_output("count", lane)] == [NOT_ANALYZED] + [REPAIRED] * (regions() + 1)
 
 
 def test_latency_results_are_apart():

@@ -94,3 +94,13 @@ def test_results_follow_last_fail_order():
 def test_words_in_and_out():
     results, _ = run_lane([0x000143, 0x800243], 2)
     assert [result.word() for result in results] == [0x002028000010C000]
+
+
+def test_offers_in_a_row():
+    # Repeats of a skipped region's record count as fails and change nothing else, and
+    # repeats of an analyzed record are duplicates.
+    records = [fail(1, 1, 1), fail(2, 2, 2), fail(3, 3, 3), fail(3, 4, 4), fail(3, 5, 5, last=True),
+               fail(1, 1, 2), fail(1, 1, 3, last=True), fail(2, 2, 3, last=True)]
+    for offers in ({3: 1000}, {5: 7}, {4: 3}):
+        expanded = [record for index, record in enumerate(records) for _ in range(offers.get(index, 1))]
+        assert run_lane(records, 2, offers) == run_lane(expanded, 2)
