@@ -1,8 +1,8 @@
 #!/bin/bash
 # The project's test command: model, bench, mutants and coverage, the tile
 # through global placement with its checks, the early sign-off of both levels,
-# the four-state reset simulation and the bench's long count run. Prints one line
-# per step and a closing count.
+# the four-state reset simulation, the bench's long count run and the proof of the
+# acknowledge synchronizer's survivor. Prints one line per step and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/test
@@ -24,6 +24,7 @@ run() {
 # model and cases first, they are quick
 run model python3 -m pytest -q -p no:cacheprovider tests/model
 run cases python3 -m model.gen_cases --check
+run proof scripts/prove_ack_sync.py
 
 # The tile through global placement with its checks, its views from there, and the top's
 # synthesis, beside the benches, mutants, coverage and the four-state simulation: 4 + 3 + 5 + 2 + 1 cores
@@ -53,7 +54,7 @@ wait
 
 passed=0
 failed=0
-for name in model cases fourstate flow bench_top count mutants coverage bench_tile early_tile early_top; do
+for name in model cases proof fourstate flow bench_top count mutants coverage bench_tile early_tile early_top; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (no status written)"
     failed=$((failed + 1))
