@@ -249,6 +249,18 @@ taps and fill.
      - 40,028
      - 5,650.1
      - "Fifth route of the tile"
+   * - mutants-1
+     - 5bb6ac7
+     - bira_top
+     - RTL: mutant check, count run, proof of the synchronizer survivor
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - "Surviving mutants of the top"
 
 The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
 workload run and a latency of 9 cycles in every uncontended result. The tile's
@@ -267,3 +279,5 @@ the `bira_top-workload` row of runs/signoff.csv; its tile run's row was
 replaced by the next one, and its figures stand in that record.
 The fifth route of the tile: "Fifth route of the tile" (route-5.rst), the
 `bira_tile-workload` row of runs/signoff.csv.
+The top's surviving mutants, with the count run and the synchronizer proof:
+"Surviving mutants of the top" (mutants-1.rst).

@@ -67,7 +67,12 @@ simulation, `bira_tile` through global placement with the floorplan and
 constraint checks, the tile's views from there and the top's synthesis, and
 `signoff run --early` on both levels. It prints one line a step and a closing
 count. Its flow part took 12 minutes on 4 cores in a local run; the mutants
-take about 25 minutes beside it.
+take about 25 minutes beside it. Two steps answer surviving mutants of the top
+(run record "Surviving mutants of the top"). The bench's count run takes every
+lane's FAILS counter past bit 19 in about 90 s on one core, too long for the
+runs of design.json, so it runs on the bench of the bench step once that is
+built. scripts/prove_ack_sync.py proves that the acknowledge synchronizer's
+surviving mutant changes no output.
 
 Other targets: `make cases` regenerates the bench's cases from the model.
 `make place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile` and
@@ -86,8 +91,8 @@ share (scripts/check_slvt.py). `make signoff` has not yet been run to its end.
 
 The project needs the tools of the machine image: `signoff` (the sign-off
 command, which judges what the project builds), OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
-with pytest (`.ci/run` installs pytest).
+`$FLOW_HOME`, Yosys with SymbiYosys, OpenROAD, Verilator, Icarus Verilog,
+KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 
 ## Documents
 
