@@ -273,6 +273,18 @@ taps and fill.
      - 22,457 and 8 tiles
      - 3,107.7
      - "Sixth route of the tile, fifth of the top"
+   * - mutants-1
+     - 5bb6ac7
+     - bira_top
+     - RTL: mutant check, count run, proof of the synchronizer survivor
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - "Surviving mutants of the top"
 
 The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
 workload run and a latency of 9 cycles in every uncontended result. The tile's
@@ -294,3 +306,5 @@ figures stand in that record.
 The sixth route of the tile and the fifth of the top: "Sixth route of the
 tile, fifth of the top" (route-6.rst), the `bira_tile-workload`,
 `bira_top-workload` and both `-shift` rows of runs/signoff.csv.
+The top's surviving mutants, with the count run and the synchronizer proof:
+"Surviving mutants of the top" (mutants-1.rst).
