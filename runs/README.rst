@@ -298,9 +298,9 @@ of the top" (top-cts-1.rst), "First route of the top and its sign-off run"
 Later: "Route of the tile and its whole sign-off runs" (tile-route-1.rst) and
 "Second route of the top and its sign-off runs" (top-route-2.rst).
 The third pass: "Third route of both levels" (route-3.rst).
-The fourth pass: "Fourth route of both levels" (route-4.rst). Its top run is
-the `bira_top-workload` row of runs/signoff.csv; its tile run's row was
-replaced by the next one, and its figures stand in that record.
+The fourth pass: "Fourth route of both levels" (route-4.rst). Its runs' rows
+in runs/signoff.csv were replaced by later ones, and its figures stand in that
+record.
 The fifth route of the tile: "Fifth route of the tile" (route-5.rst). Its
 figures stand in that record.
 The sixth route of the tile and the fifth of the top: "Sixth route of the
