@@ -304,7 +304,8 @@ record.
 The fifth route of the tile: "Fifth route of the tile" (route-5.rst). Its
 figures stand in that record.
 The sixth route of the tile and the fifth of the top: "Sixth route of the
-tile, fifth of the top" (route-6.rst), the `bira_tile-workload`,
-`bira_top-workload` and both `-shift` rows of runs/signoff.csv.
+tile, fifth of the top" (route-6.rst), the `bira_tile-workload` and
+`bira_top-workload` rows of runs/signoff.csv and the `power_mw` rows of both
+`-shift` names (their other rows come from older whole runs in shift).
 The top's surviving mutants, with the count run and the synchronizer proof:
 "Surviving mutants of the top" (mutants-1.rst).

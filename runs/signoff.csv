@@ -11,28 +11,28 @@ bira_tile-shift,excepted_endpoints,0
 bira_tile-shift,exceptions,9
 bira_tile-shift,hold_slack_ns,-0.350068
 bira_tile-shift,period_ns,0.833
-bira_tile-shift,power_mw,8.39362
+bira_tile-shift,power_mw,8.91595
 bira_tile-shift,setup_slack_ns,-0.161997
 bira_tile-shift,synth_cells,34529
 bira_tile-shift,timed_endpoints,32953
 bira_tile-shift,wire_length_um,343158
 bira_tile-workload,bench_cycles,5889
 bira_tile-workload,bench_fails_per_ns,9.6038
-bira_tile-workload,bench_latency_cycles,10
+bira_tile-workload,bench_latency_cycles,11
 bira_tile-workload,bench_traffic_end_ns,2617.7
 bira_tile-workload,bench_traffic_start_ns,117.036
-bira_tile-workload,cell_area_um2,5650.06
-bira_tile-workload,core_area_um2,8741.35
-bira_tile-workload,die_area_um2,9153.56
+bira_tile-workload,cell_area_um2,5676.29
+bira_tile-workload,core_area_um2,8871.57
+bira_tile-workload,die_area_um2,9286.8
 bira_tile-workload,excepted_endpoints,0
 bira_tile-workload,exceptions,9
-bira_tile-workload,hold_slack_ns,0.002322
+bira_tile-workload,hold_slack_ns,0.005299
 bira_tile-workload,period_ns,0.833
-bira_tile-workload,power_mw,3.60147
-bira_tile-workload,setup_slack_ns,-0.062901
-bira_tile-workload,synth_cells,35825
-bira_tile-workload,timed_endpoints,34096
-bira_tile-workload,wire_length_um,350027
+bira_tile-workload,power_mw,3.62677
+bira_tile-workload,setup_slack_ns,-0.033179
+bira_tile-workload,synth_cells,36272
+bira_tile-workload,timed_endpoints,34813
+bira_tile-workload,wire_length_um,341397
 bira_top-shift,bench_cycles,2009
 bira_top-shift,bench_fails_per_ns,9.6038
 bira_top-shift,bench_latency_cycles,9
@@ -46,26 +46,26 @@ bira_top-shift,exceptions,17
 bira_top-shift,hold_slack_ns,-0.100995
 bira_top-shift,max_delays_ns,2.499
 bira_top-shift,period_ns,0.833
-bira_top-shift,power_mw,71.5454
+bira_top-shift,power_mw,5.44595
 bira_top-shift,setup_slack_ns,-0.146476
 bira_top-shift,synth_cells,10770
 bira_top-shift,timed_endpoints,19981
 bira_top-shift,wire_length_um,237808
 bira_top-workload,bench_cycles,5889
 bira_top-workload,bench_fails_per_ns,9.6038
-bira_top-workload,bench_latency_cycles,10
+bira_top-workload,bench_latency_cycles,11
 bira_top-workload,bench_traffic_end_ns,2617.7
 bira_top-workload,bench_traffic_start_ns,117.036
-bira_top-workload,cell_area_um2,2936.92
-bira_top-workload,core_area_um2,89353.4
-bira_top-workload,die_area_um2,92228.8
-bira_top-workload,excepted_endpoints,2348
+bira_top-workload,cell_area_um2,3107.74
+bira_top-workload,core_area_um2,94111.3
+bira_top-workload,die_area_um2,97062.5
+bira_top-workload,excepted_endpoints,264
 bira_top-workload,exceptions,17
-bira_top-workload,hold_slack_ns,0.003759
+bira_top-workload,hold_slack_ns,-0.003148
 bira_top-workload,max_delays_ns,2.499
 bira_top-workload,period_ns,0.833
-bira_top-workload,power_mw,35.9492
-bira_top-workload,setup_slack_ns,-0.037152
-bira_top-workload,synth_cells,10694
+bira_top-workload,power_mw,38.9564
+bira_top-workload,setup_slack_ns,-0.058326
+bira_top-workload,synth_cells,10766
 bira_top-workload,timed_endpoints,20395
-bira_top-workload,wire_length_um,253807
+bira_top-workload,wire_length_um,267556
