@@ -154,16 +154,25 @@ module bira_counters (
       wire        skips_clk;
 
       // The counters clear one cycle after the core reset or the served clear,
-      // from a flop of their own beside the lane's gates. The synchronizer also
+      // from flops of their own beside the lane's gates. The synchronizer also
       // drives the ports, so its clock is balanced late, and its fanout left no
       // time for the gate enables; the served clear, from the ready flag and the
       // request toggles, missed them by 37.2 ps. Events keep rst_n, so no count
       // is lost or gained around a reset.
+      // The gate enables have a copy of their own. The counters sit behind the
+      // gates, so the clear needs hold buffers that the enables, timed against
+      // the gates' early clock, cannot afford.
       reg lane_zero;
+      reg gate_zero;
 
       (* keep *)
       always @(posedge clk) begin
         lane_zero <= clear | ~rst_n;
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        gate_zero <= clear | ~rst_n;
       end
 
       wire zero = lane_zero;
@@ -176,7 +185,7 @@ module bira_counters (
       // keeps the count of its own cycle.
       bira_clock_gate u_fails_gate (
         .clk         (clk),
-        .enable      (fail_event[lane] | zero),
+        .enable      (fail_event[lane] | gate_zero),
         .test_enable (scan_en),
         .gated_clk   (fails_clk)
       );
@@ -191,7 +200,7 @@ module bira_counters (
 
       bira_clock_gate u_results_gate (
         .clk         (clk),
-        .enable      (result_hit[lane] | zero),
+        .enable      (result_hit[lane] | gate_zero),
         .test_enable (scan_en),
         .gated_clk   (results_clk)
       );
@@ -206,7 +215,7 @@ module bira_counters (
 
       bira_clock_gate u_unrep_gate (
         .clk         (clk),
-        .enable      (unrep_hit[lane] | zero),
+        .enable      (unrep_hit[lane] | gate_zero),
         .test_enable (scan_en),
         .gated_clk   (unrep_clk)
       );
@@ -221,7 +230,7 @@ module bira_counters (
 
       bira_clock_gate u_skips_gate (
         .clk         (clk),
-        .enable      (skip_hit[lane] | zero),
+        .enable      (skip_hit[lane] | gate_zero),
         .test_enable (scan_en),
         .gated_clk   (skips_clk)
       );
