@@ -90,13 +90,16 @@ CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shi
 TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl)
 
 # Timing repair on the routed database (route_repair.tcl), by level. It routes every net again, so
-# it doubles detailed routing: the top has it, the tile, whose route takes over an hour, does not.
-ROUTE_REPAIR_bira_top  ?= 1
+# it doubles detailed routing, and neither level uses it now.
+ROUTE_REPAIR_bira_top  ?= 0
 ROUTE_REPAIR_bira_tile ?= 0
-# The tile's last slew, setup and hold misses are mended by an ECO on its routed wires instead
-# (route_eco.tcl), which routes only the nets whose pins changed.
-ROUTE_ECO_bira_top  ?= 0
+# The last slew, setup and hold misses are mended by an ECO on the routed wires instead
+# (route_eco.tcl), which routes only the nets whose pins changed. The top repairs hold in scan
+# shift as well, where the staggered group clocks meet at its tiles' scan ports.
+ROUTE_ECO_bira_top  ?= 1
 ROUTE_ECO_bira_tile ?= 1
+ECO_MODES_bira_top  ?= func shift
+ECO_MODES_bira_tile ?= func
 
 # Routing to GDS of a level: global route, detailed route with fill cells, timing repair on the
 # routed database (route_repair.tcl), final report and GDS. Each step starts from the database
@@ -127,9 +130,12 @@ else
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_route do-5_route.sdc)
 endif
 ifeq ($(ROUTE_ECO_$(1)),1)
-	for step in extract repair; do \
-	  $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) \
-	    RUN_LOG_NAME_STEM=5_5_route_eco_$$$$step BIRA_ECO_STEP=$$$$step) || exit 1; \
+	for mode in $(ECO_MODES_$(1)); do \
+	  for step in extract repair; do \
+	    $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) \
+	      RUN_LOG_NAME_STEM=5_5_route_eco_$$$${mode}_$$$$step BIRA_ECO_MODE=$$$$mode BIRA_ECO_STEP=$$$$step \
+	      BIRA_SHIFT_SDC=$(abspath constraints/$(1)/shift.sdc)) || exit 1; \
+	  done; \
 	done
 endif
 
@@ -149,7 +155,7 @@ $(eval $(call stage_stamp,bira_tile,floorplan,$(addprefix flow/scripts/,tile_die
 $(eval $(call stage_stamp,bira_tile,place,$(COMMON_PLACE_HOOKS),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,cts,$(CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
 
 .PHONY: synth-tile floorplan-tile gp-tile place-tile image-tile abstract-tile cts-tile grt-tile route-tile final-tile views-tile
 synth-tile: $(TILE_REPORTS)/synth_cells_by_unit.rpt
@@ -223,12 +229,12 @@ TOP_RESULTS := $(call results,bira_top)
 TOP_REPORTS := $(call reports,bira_top)
 TOP_SDC     := $(addprefix constraints/bira_top/,func.sdc shift.sdc capture.sdc)
 
-$(eval $(call stage_stamp,bira_top,synth,constraints/bira_top/func.sdc,$(SYNTH_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,synth,constraints/bira_top/flow.sdc constraints/bira_top/func.sdc,$(SYNTH_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,floorplan,$(addprefix flow/scripts/,top_die.tcl top_pins.tcl top_tiles.tcl scan_swap.tcl top_pdn.tcl),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) flow/scripts/top_release_regions.tcl,$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,cts,$(TOP_CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
 
 .PHONY: synth-top floorplan-top place-top image-top cts-top grt-top route-top final-top
 synth-top: $(TOP_RESULTS)/1_synth.odb

@@ -14,7 +14,8 @@ export PLATFORM        = asap7
 export VERILOG_FILES    = $(sort $(wildcard $(RTL_DIR)/*.v))
 export SYNTH_BLACKBOXES = bira_tile
 export ABC_CLOCK_PERIOD_IN_PS = 833
-export SDC_FILE = $(PROJECT_ROOT)/constraints/bira_top/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bira_top/flow.sdc
+export BIRA_FUNC_SDC = $(PROJECT_ROOT)/constraints/bira_top/func.sdc
 
 # Libraries and corners
 export ASAP7_USE_VT    = LVT RVT SLVT
@@ -91,16 +92,17 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 15
 export BIRA_REPAIR_HOLD_MARGIN = 15
 export BIRA_HOLD_BUFFER_PERCENT = 40
-# Port registers are balanced again on the routed wires (route_repair.tcl).
+# Port registers are balanced again on the routed wires (route_eco.tcl).
 export BIRA_PORT_BALANCE = 1
 
 # Routing and reports
-# Timing is repaired once on the routed wires (route_repair.tcl) instead of at global route,
+# Timing is repaired once on the routed wires (route_eco.tcl) instead of at global route,
 # where the stock repair over every failing endpoint did not converge on the tile.
 export SKIP_INCREMENTAL_REPAIR = 1
-# One router pass feeds the extraction for the repair, which routes every net again in two.
-export DETAILED_ROUTE_END_ITERATION     = 0
-export BIRA_REPAIR_ROUTE_END_ITERATION  = 1
+# Six router passes: one pass, and the repair's reroute of every net in two more, left 742
+# markers in the spine on the fifth route. The repair on the routed wires (route_eco.tcl) then
+# routes only the nets whose pins it changed.
+export DETAILED_ROUTE_END_ITERATION = 5
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(BIRA_FLOW)/scripts/final_rc.tcl
