@@ -4,15 +4,30 @@
 # (BIRA_ECO_STEP = extract), because extract_parasitics drops the router's patches from the
 # session's database, and a database written after it lost 16,955 minimum-area patches on the
 # top's fourth route. The repair session (BIRA_ECO_STEP = repair) reads that SPEF and keeps the
-# patches. The routed database before the ECO is kept as 5_4_route_pre_eco.odb.
+# patches. BIRA_ECO_MODE is func (the default) or shift, which repairs hold alone on the shift
+# constraints, since the flow's other steps time the functional mode only. The routed database
+# before each mode's ECO is kept as 5_4_route_pre_eco.odb (func) or 5_4_route_pre_eco_shift.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source [file join [file dirname [info script]] timing_view.tcl]
 
 set step $::env(BIRA_ECO_STEP)
-set input $::env(RESULTS_DIR)/5_4_route_pre_eco.odb
-set spef $::env(RESULTS_DIR)/5_4_route_pre_eco.spef
+set mode func
+if {[env_var_exists_and_non_empty BIRA_ECO_MODE]} {
+  set mode $::env(BIRA_ECO_MODE)
+}
+if {$mode eq "func"} {
+  set stem 5_4_route_pre_eco
+  set sdc $::env(BIRA_FLOW_SDC)
+} elseif {$mode eq "shift"} {
+  set stem 5_4_route_pre_eco_shift
+  set sdc $::env(BIRA_SHIFT_SDC)
+} else {
+  error "unknown ECO mode $mode"
+}
+set input $::env(RESULTS_DIR)/$stem.odb
+set spef $::env(RESULTS_DIR)/$stem.spef
 if {$step eq "extract"} {
   file copy -force $::env(RESULTS_DIR)/5_route.odb $input
   read_db $input
@@ -27,7 +42,7 @@ if {$step eq "extract"} {
 read_db $input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(BIRA_FLOW_SDC)
+read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
@@ -37,12 +52,14 @@ foreach corner $::env(CORNERS) {
 set report $::env(REPORTS_DIR)/5_route_eco.rpt
 proc eco_summary {report label} {
   set out [open $report a]
-  puts $out [format "%-6s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses" \
-    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  puts $out [format "%-5s %-6s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses" \
+    $::mode $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   close $out
 }
-file delete $report
+if {$mode eq "func"} {
+  file delete $report
+}
 eco_summary $report before
 
 # Cells and net pins before the repair
@@ -70,15 +87,47 @@ global_route -start_incremental
 # Port registers of a level that sets BIRA_PORT_BALANCE, balanced again on the extracted tree. The
 # tile's sixth route came out 42.5 ps from the mean at SS on two of them (at most 41.65), where
 # the balance after the tree had read +29.3 ps on placement parasitics.
-if {[info exists ::env(BIRA_PORT_BALANCE)]} {
+if {$mode eq "func" && [info exists ::env(BIRA_PORT_BALANCE)]} {
   source [file join [file dirname [info script]] port_balance.tcl]
   port_balance 15.0 eco_balance {}
 }
 
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
-repair_design_helper
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 5 -verbose
+if {$mode eq "func"} {
+  repair_design_helper
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_last_gasp -verbose
+}
+# The hold margin is BIRA_REPAIR_HOLD_MARGIN (5 ps unless set): the top sets more, since flat timing
+# read hold into the tiles up to 14 ps worse than sign-off with the tiles' views did.
+set hold_margin 5
+if {[env_var_exists_and_non_empty BIRA_REPAIR_HOLD_MARGIN]} {
+  set hold_margin $::env(BIRA_REPAIR_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold repair can give up on a few endpoints (RSZ-0064): on the top's fifth route it left res_ready
+# into the output stage at -1.8 ps. Each endpoint still under 2 ps of hold slack gets a buffer
+# ahead of its own pin, where its setup slack leaves room for one (a BUFx2 costs about 18 ps at
+# SS and gives 9 ps of hold at FF).
+set patched 0
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_min] < 2 && [get_property $pin slack_max] > 30} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+    incr patched
+  }
+  sta::delays_invalid
+}
+puts "ECO: $patched hold buffers ahead of single endpoints"
 
 # Unchanged cells stay where they are while the rest is legalized
 set fixed {}
