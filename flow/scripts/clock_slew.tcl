@@ -10,6 +10,7 @@ set slew_target 55.0
 set slew_grid 30.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set slew_added 0
+set slew_own [dict create]
 
 for {set round 0} {$round < 6} {incr round} {
   set clock_pins [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1 && direction == input"] \
@@ -23,6 +24,12 @@ for {set round 0} {$round < 6} {incr round} {
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set net [get_nets -of_objects $pin]
+    # The slews behind this step's own buffers read stale in its session: the top's sixth tree got
+    # chains of six buffers ahead of single registers, whose pins read 12 ps in a new session. A net
+    # that a buffer at its loads' centre drives is therefore left alone.
+    if {[dict exists $slew_own [get_full_name $net]]} {
+      continue
+    }
     set key [list [get_full_name $net] [expr {int($x / $dbu / $slew_grid)}] [expr {int($y / $dbu / $slew_grid)}]]
     dict set nets [get_full_name $net] $net
     dict lappend groups $key [list $pin $x $y]
@@ -48,16 +55,21 @@ for {set round 0} {$round < 6} {incr round} {
     # A group far from its driver gets its buffer halfway, and the next round splits the rest.
     set net [dict get $nets [lindex $key 0]]
     set driver [get_pins -of_objects $net -filter "direction == output"]
+    set centred 1
     if {[llength $driver] == 1} {
       lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
       if {hypot($centre_x - $driver_x, $centre_y - $driver_y) > 2 * $slew_grid * $dbu} {
         set centre_x [expr {($centre_x + $driver_x) / 2.0}]
         set centre_y [expr {($centre_y + $driver_y) / 2.0}]
+        set centred 0
       }
     }
     set location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net $net -load_pins $pins \
       -location $location -buffer_name clock_slew_$slew_added -net_name clock_slew_net_$slew_added
+    if {$centred} {
+      dict set slew_own [get_full_name [get_nets -of_objects [lindex $pins 0]]] 1
+    }
     incr slew_added
   }
 
