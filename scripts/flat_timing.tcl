@@ -152,23 +152,23 @@ note "clocks         [lsort [lmap clock [all_clocks] {get_full_name $clock}]], [
 note ""
 
 # Slack
-set failed 0
-set summary {}
-foreach {check side} {setup max hold min} {
-  set worst [sta::worst_slack -$side]
-  set total [sta::total_negative_slack -$side]
-  if {![string is double -strict $worst] || abs($worst) > 1e20} {
-    give_up "no constrained $check path in mode $mode"
+# The verdict covers the paths between registers, those through the tiles' ports included. Paths
+# from and to the top's ports are listed apart: their budgets count from the mean clock arrival of
+# the registers, and flat, that mean takes in the tiles' registers, which the top's sign-off leaves
+# out. The top's sign-off times those paths against its own mean.
+proc slacks {side args} {
+  set worst ""
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 \
+      -sort_by_slack {*}$args] {
+    if {[string first / [get_full_name [get_property $path endpoint]]] < 0} continue
+    set value [get_property $path slack]
+    if {$worst eq "" || $value < $worst} { set worst $value }
+    if {$value < 0} { set total [expr {$total + $value}] }
   }
-  if {$worst < 0} { set failed 1 }
-  lappend summary $check [format %.1f $worst] [format %.1f $total]
-  note [format "%-6s worst slack %9.1f ps   TNS %11.1f ps" $check $worst $total]
+  return [list $worst $total]
 }
-note ""
 
-# Slack by level
-# Endpoints in each tile copy and in the top's own cells, and paths through the tiles' ports,
-# which neither level's own sign-off times against the other's netlist.
 proc worst {side args} {
   set slack ""
   foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
@@ -178,6 +178,27 @@ proc worst {side args} {
   return [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
 }
 
+set clock_pins [all_registers -clock_pins]
+set failed 0
+set summary {}
+note [format "%-44s %10s %12s" "" "worst (ps)" "TNS (ps)"]
+foreach {check side} {setup max hold min} {
+  lassign [slacks $side -from $clock_pins] worst total
+  if {$worst eq "" || ![string is double -strict $worst] || abs($worst) > 1e20} {
+    give_up "no constrained $check path between registers in mode $mode"
+  }
+  if {$worst < 0} { set failed 1 }
+  lappend summary $check [format %.1f $worst] [format %.1f $total]
+  note [format "%-44s %10.1f %12.1f" "$check, from registers to registers" $worst $total]
+  foreach {label ports} [list "from top inputs" [list -from [all_inputs]] "to top outputs" [list -to [all_outputs]]] {
+    note [format "%-44s %10s" "$check, $label (not judged)" [worst $side {*}$ports]]
+  }
+}
+note ""
+
+# Slack by level
+# Endpoints in each tile copy and in the top's own cells, and paths through the tiles' ports,
+# which neither level's own sign-off times against the other's netlist.
 set boundary [get_pins -of_objects [get_cells $tiles]]
 note [format "%-22s %10s %10s" "worst slack (ps)" setup hold]
 foreach tile $tiles {
