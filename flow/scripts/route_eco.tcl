@@ -201,9 +201,12 @@ if {$changed} {
       error $message
     }
     foreach {match pin} $pins {
-      set pin [string map {\\ {}} $pin]
+      # The database keeps the escaped names (g_entry\[21\]) that the message prints.
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+      }
       set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
       set wire [$net getWire]
       if {$wire ne "NULL"} {
