@@ -273,6 +273,30 @@ taps and fill.
      - 22,457 and 8 tiles
      - 3,107.7
      - "Sixth route of the tile, fifth of the top"
+   * - tile-eco-1
+     - 9f40ffe RTL, 8a6d9a2 flow (DRT-1231 lookup fixed after it)
+     - bira_tile
+     - ECO on the sixth route's routed wires, router in two calls of four passes; not signed off
+     - +5.0 (ECO's extraction, SS)
+     - 0.0
+     - +4.4
+     - n/a
+     - 1,196 router markers
+     - 40,090
+     - not read
+     - "ECO of the tile, sixth route of the top"
+   * - top-route-6
+     - 70d15be RTL, efcf6c7 flow
+     - bira_top
+     - detailed route, five passes; ECO in function and shift; sign-off, workload (shift: power and IR)
+     - -16.1 (sign-off, SS)
+     - -16.1 (1 endpoint)
+     - +4.7 (sign-off, all modes)
+     - 0 at global route
+     - 0 router markers (0 in sign-off)
+     - 21,237 and 8 tiles
+     - 2,972.9
+     - "ECO of the tile, sixth route of the top"
    * - mutants-1
      - 5bb6ac7
      - bira_top
@@ -309,3 +333,6 @@ tile, fifth of the top" (route-6.rst), the `bira_tile-workload` and
 `-shift` names (their other rows come from older whole runs in shift).
 The top's surviving mutants, with the count run and the synchronizer proof:
 "Surviving mutants of the top" (mutants-1.rst).
+The tile's ECO and the sixth route of the top: "ECO of the tile, sixth route
+of the top" (route-7.rst), the `bira_top-workload` rows of runs/signoff.csv and
+the `power_mw` row of `bira_top-shift`.

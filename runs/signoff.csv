@@ -46,7 +46,7 @@ bira_top-shift,exceptions,17
 bira_top-shift,hold_slack_ns,-0.100995
 bira_top-shift,max_delays_ns,2.499
 bira_top-shift,period_ns,0.833
-bira_top-shift,power_mw,5.44595
+bira_top-shift,power_mw,5.05609
 bira_top-shift,setup_slack_ns,-0.146476
 bira_top-shift,synth_cells,10770
 bira_top-shift,timed_endpoints,19981
@@ -56,16 +56,16 @@ bira_top-workload,bench_fails_per_ns,9.6038
 bira_top-workload,bench_latency_cycles,11
 bira_top-workload,bench_traffic_end_ns,2617.7
 bira_top-workload,bench_traffic_start_ns,117.036
-bira_top-workload,cell_area_um2,3107.74
+bira_top-workload,cell_area_um2,2972.92
 bira_top-workload,core_area_um2,94111.3
 bira_top-workload,die_area_um2,97062.5
-bira_top-workload,excepted_endpoints,264
+bira_top-workload,excepted_endpoints,292
 bira_top-workload,exceptions,17
-bira_top-workload,hold_slack_ns,-0.003148
+bira_top-workload,hold_slack_ns,0.004728
 bira_top-workload,max_delays_ns,2.499
 bira_top-workload,period_ns,0.833
-bira_top-workload,power_mw,38.9564
-bira_top-workload,setup_slack_ns,-0.058326
-bira_top-workload,synth_cells,10766
-bira_top-workload,timed_endpoints,20395
-bira_top-workload,wire_length_um,267556
+bira_top-workload,power_mw,38.8567
+bira_top-workload,setup_slack_ns,-0.016111
+bira_top-workload,synth_cells,10746
+bira_top-workload,timed_endpoints,20443
+bira_top-workload,wire_length_um,265354

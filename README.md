@@ -12,47 +12,47 @@ register port and test control.
 
 ![bira_top after routing](runs/pictures/bira_top_route.png)
 
-The picture shows `bira_top` after its fifth route (record "Sixth route of
-the tile, fifth of the top" in runs/, from the flow's final report of that
-run): eight tiles in two columns, the top's logic in the spine and the south
-band, and the router's remaining markers (white) after the repair on its
-routed wires. The routed tile is runs/pictures/bira_tile_route.png from the
-tile's sixth route (same record), the placed tile runs/bira_tile_place.png
-and the placed top runs/pictures/bira_top_place.png.
+The picture shows `bira_top` after its sixth route (record "ECO of the tile,
+sixth route of the top" in runs/, from the flow's final report of that run):
+eight tiles in two columns and the top's logic in the spine and the south
+band, with no router marker left. The routed tile is
+runs/pictures/bira_tile_route.png from the tile's sixth route (record "Sixth
+route of the tile, fifth of the top"), the placed tile
+runs/bira_tile_place.png and the placed top runs/pictures/bira_top_place.png.
 
 ## Status
 
-The design is **not signed off**. Both levels were built again from
-synthesis on RTL 9f40ffe, with the engine's packing register (latency 11
-cycles) and the counters' registered clear (record "Sixth route of the tile,
-fifth of the top"). The tile is SIGNOFF OPEN with 20 checks passed: it misses
-setup by 33.2 ps in the engine, port skew by 0.9 ps and the slew limit on 18
-pins, and shows 74 router markers and 2 DRC markers. The top is SIGNOFF FAIL
-with 21 checks passed, and its two failures are pending rows that no longer
-fail (macros and electrical, now removed). It misses setup by 58.3 ps in the
-counters, hold by 3.1 ps at one input port, and port skew by 0.5 ps at FF.
-An ECO on the tile's routed wires has been written and has not yet finished
-a run. RTL freeze is not declared. signoff/pending lists every open item with
-its figure.
+The design is **not signed off**. The top was built again from synthesis on
+RTL 70d15be, whose counters give their clock gate enables a clear flip-flop of
+their own, and was repaired by an ECO on its routed wires (record "ECO of the
+tile, sixth route of the top"). Its routing, DRC on the windows that the deck
+ran, LVS and port skew now pass. It is SIGNOFF FAIL only on pending rows that
+no longer fail (now removed), and open on one setup endpoint (-16.1 ps) and
+on the tile's report. The tile keeps its sixth route on RTL 9f40ffe. It is
+SIGNOFF OPEN: setup -33.2 ps in the engine, port skew 0.9 ps over, the slew
+limit on 18 pins, 74 router markers and 2 DRC markers. Its ECO met setup, hold
+and slew on its extraction (+5.0 ps), but the ECO's route ended at 1,196
+markers, so the tile was not signed off on it. RTL freeze is not declared.
+signoff/pending lists every open item with its figure.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run of the fifth route of the top |
+| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run of the sixth route of the top |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
-| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, record "Sixth route of the tile, fifth of the top" |
+| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, record "ECO of the tile, sixth route of the top" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, record "Sixth route of the tile, fifth of the top"; signoff/pending `lock_planned_cells` |
 | tile setup / hold, SS | met | -33.2 ps (289 endpoints) / met (+5.3 ps) | `bira_tile-workload` run, same record; signoff/pending `bira_tile:slack` |
 | tile power, IR drop (inside the tile) | IR at most 0.6% | 3.627 mW func, 0.167%; shift 8.916 mW, 0.110% | `bira_tile-workload` run and `--only power,ir` in shift, same record |
-| top setup, SS, func | met | -58.3 ps (37 endpoints: each lane's clear flip-flop into its counters' gate enables, behind hold buffers) | `bira_top-workload` run, same record |
-| top hold, func and shift | met | -3.1 ps at func FF (res_ready, 2 endpoints); shift met | same run |
-| clock port skew | at most 41.65 ps | top 42.2 ps at FF (5 of 555 port registers); tile 42.5 ps at SS (2 of 119) | `bira_top-workload` and `bira_tile-workload` runs, same record |
-| clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 54.1 ps) | same runs |
-| SLVT share | at most 32% | 1.27% (tile), 1.52% (top with tiles) | `make slvt` on both sign-off netlists, same record |
-| scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, same record |
-| flat timing | run in every mode | through the tile ports hold -3.7 ps (func FF), setup met; tiles as signed off; the top's port paths -72.2 ps setup and -43.6 ps hold, budgets counted from a mean that takes in the tiles' registers | scripts/flat_timing.sh, same record |
-| static IR drop, top | 1.8% from the bumps | 0.535% (workload, 38.96 mW); shift 0.179% with the tiles' power left out (estimate) | `bira_top-workload` run, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
-| DRC, LVS | clean | tile 2 DRC markers and 10 shorts; top 54 DRC markers (4 rules) and 19 shorts | signoff/pending `bira_tile:drc`, `bira_top:drc`, `:lvs` |
+| top setup, SS, func | met | -16.1 ps (1 endpoint: lane 3's result counter gate enable) | `bira_top-workload` run, record "ECO of the tile, sixth route of the top" |
+| top hold, func and shift | met | met in every mode (+4.7 ps) | same run |
+| clock port skew | at most 41.65 ps | top 26.3 ps at SS (met); tile 42.5 ps at SS (2 of 119 port registers) | `bira_top-workload` and `bira_tile-workload` runs, same record |
+| clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 59.8 ps) | same runs |
+| SLVT share | at most 32% | 1.27% (tile), 1.48% (top with tiles) | `make slvt` on both sign-off netlists, record "ECO of the tile, sixth route of the top" |
+| scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, record "ECO of the tile, sixth route of the top" |
+| flat timing | every mode met | func SS setup -33.2 ps inside the tiles, as signed off; every other mode and corner met; through the tile ports hold +5.4 ps (func FF) | scripts/flat_timing.sh, record "ECO of the tile, sixth route of the top" |
+| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.86 mW with each tile at 3.627 mW); shift 0.172% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, record "ECO of the tile, sixth route of the top", 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| DRC, LVS | clean | tile 2 DRC markers and 10 shorts; top clean (DRC on the 196 of 980 windows that the deck ran) | signoff/pending `bira_tile:drc`, `bira_tile:lvs`; `bira_top-workload` run |
 
 ## Using the repository
 
@@ -77,11 +77,11 @@ Other targets: `make cases` regenerates the bench's cases from the model.
 `make place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile` and
 `views-tile` build the tile stage by stage, and the same `-top` targets the
 top. A stage runs again when the content of its scripts or settings changes.
-The top's route is repaired on its routed wires (flow/scripts/route_repair.tcl),
-which routes every net again; `ROUTE_REPAIR_bira_tile=1` adds the same to the
-tile. The tile's last misses are left to an ECO on its routed wires
-(flow/scripts/route_eco.tcl, `ROUTE_ECO_bira_tile=1`), which routes only the
-nets whose pins changed; it has not yet finished a run. `make
+Both levels' last misses are mended by an ECO on their routed wires
+(flow/scripts/route_eco.tcl, `ROUTE_ECO_bira_tile=1` and `ROUTE_ECO_bira_top=1`),
+which routes only the nets whose pins changed, in function and, at the top, in
+scan shift for hold. The older repair that routes every net again
+(flow/scripts/route_repair.tcl) is kept behind `ROUTE_REPAIR_bira_top=1`. `make
 power-estimate` estimates both placed levels, `make stil` writes
 dft/bira_top.stil from the chain reports, and `make signoff`
 (scripts/signoff.sh) rebuilds both levels to GDS and runs the command at both
