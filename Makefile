@@ -85,6 +85,7 @@ SYNTH_SETTINGS     := ^export (DESIGN|VERILOG|SYNTH|ABC|ADDER|ASAP7_USE_VT|CORNE
 FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE)|.*FLOORPLAN|FOOTPRINT|PDN|MACRO|.*ROUTING_LAYER)
 PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN|SLEW_MARGIN|CAP_MARGIN)
 CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD)
+REPAIR_SETTINGS    := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD|BIRA_ECO)
 ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR)
 CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl timing_view.tcl port_balance.tcl)
 TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl)
@@ -95,7 +96,8 @@ ROUTE_REPAIR_bira_top  ?= 0
 ROUTE_REPAIR_bira_tile ?= 0
 # The last slew, setup and hold misses are mended by an ECO on the routed wires instead
 # (route_eco.tcl), which routes only the nets whose pins changed. The top repairs hold in scan
-# shift as well, where the staggered group clocks meet at its tiles' scan ports.
+# shift as well, where the staggered group clocks meet at its tiles' scan ports. Each mode's ECO
+# extracts, repairs and routes the changed nets, then routes on while markers remain.
 ROUTE_ECO_bira_top  ?= 1
 ROUTE_ECO_bira_tile ?= 1
 ECO_MODES_bira_top  ?= func shift
@@ -131,7 +133,7 @@ else
 endif
 ifeq ($(ROUTE_ECO_$(1)),1)
 	for mode in $(ECO_MODES_$(1)); do \
-	  for step in extract repair; do \
+	  for step in extract repair route; do \
 	    $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) \
 	      RUN_LOG_NAME_STEM=5_5_route_eco_$$$${mode}_$$$$step BIRA_ECO_MODE=$$$$mode BIRA_ECO_STEP=$$$$step \
 	      BIRA_SHIFT_SDC=$(abspath constraints/$(1)/shift.sdc)) || exit 1; \
@@ -155,7 +157,7 @@ $(eval $(call stage_stamp,bira_tile,floorplan,$(addprefix flow/scripts/,tile_die
 $(eval $(call stage_stamp,bira_tile,place,$(COMMON_PLACE_HOOKS),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,cts,$(CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(REPAIR_SETTINGS)))
 
 .PHONY: synth-tile floorplan-tile gp-tile place-tile image-tile abstract-tile cts-tile grt-tile route-tile final-tile views-tile
 synth-tile: $(TILE_REPORTS)/synth_cells_by_unit.rpt
@@ -234,7 +236,7 @@ $(eval $(call stage_stamp,bira_top,floorplan,$(addprefix flow/scripts/,top_die.t
 $(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) flow/scripts/top_release_regions.tcl,$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,cts,$(TOP_CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(REPAIR_SETTINGS)))
 
 .PHONY: synth-top floorplan-top place-top image-top cts-top grt-top route-top final-top
 synth-top: $(TOP_RESULTS)/1_synth.odb

@@ -94,5 +94,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Four router passes, about 100 minutes on 12 threads. The fourth route's third pass still
 # removed 588 markers (5,638 to 5,050).
 export DETAILED_ROUTE_END_ITERATION = 3
+# Router passes of the ECO on the routed wires (route_eco.tcl). Its first three route only the
+# nets that the ECO cleared; the passes after them rip up nets at markers.
+export BIRA_ECO_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1

@@ -103,6 +103,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # markers in the spine on the fifth route. The repair on the routed wires (route_eco.tcl) then
 # routes only the nets whose pins it changed.
 export DETAILED_ROUTE_END_ITERATION = 5
+# Router passes of the ECO on the routed wires (route_eco.tcl). Its first three route only the
+# nets that the ECO cleared; the passes after them rip up nets at markers.
+export BIRA_ECO_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(BIRA_FLOW)/scripts/final_rc.tcl

@@ -7,6 +7,12 @@
 # patches. BIRA_ECO_MODE is func (the default) or shift, which repairs hold alone on the shift
 # constraints, since the flow's other steps time the functional mode only. The routed database
 # before each mode's ECO is kept as 5_4_route_pre_eco.odb (func) or 5_4_route_pre_eco_shift.odb.
+# The ECO's router runs up to BIRA_ECO_ROUTE_END_ITERATION passes (else DETAILED_ROUTE_END_ITERATION).
+# On a routed database its first three passes route only the nets that the ECO cleared, and the
+# later ones rip up nets at markers; the tile's ECO ended at 1,196 markers when the four passes of
+# the tile's DETAILED_ROUTE_END_ITERATION stopped it there. A third session (BIRA_ECO_STEP = route)
+# routes on from the repaired database while markers remain. Its router again spends three passes
+# routing nothing before it reaches the markers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -28,6 +34,104 @@ if {$mode eq "func"} {
 }
 set input $::env(RESULTS_DIR)/$stem.odb
 set spef $::env(RESULTS_DIR)/$stem.spef
+set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set report $::env(REPORTS_DIR)/5_route_eco.rpt
+proc eco_summary {report label} {
+  set out [open $report a]
+  puts $out [format "%-5s %-6s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses" \
+    $::mode $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $out
+}
+
+# The router's markers as its report lists them
+proc route_markers {file} {
+  if {![file exists $file]} {
+    error "the ECO's route left no marker report ($file)"
+  }
+  set in [open $file]
+  set count [regexp -all -line {^violation type:} [read $in]]
+  close $in
+  return $count
+}
+
+# Detailed route into the existing wiring. The router can stop with DRT-1231 (a pin without an
+# access point) on a net that the ECO did not touch, as it did on the tile's sixth route after
+# twelve minutes of its second pass. Those nets lose their wires too, and the route runs again, at
+# most three times.
+proc eco_route {end_iteration} {
+  set block [ord::get_db_block]
+  set route_args [list -output_drc $::drc_report -verbose 1]
+  if {$end_iteration ne ""} {
+    lappend route_args -droute_end_iter $end_iteration
+  }
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0 || $attempt == 2} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      # The database keeps the escaped names (g_entry\[21\]) that the message prints.
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO: [$net getName] routed again for DRT-1231 at $pin"
+    }
+  }
+}
+
+# Fill, the database, and the extraction and timing of the result
+proc eco_finish {label} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  # Written before the extraction below, which would drop the patches
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+  }
+  eco_summary $::report $label
+}
+
+if {$step eq "route"} {
+  set markers [route_markers $drc_report]
+  if {$markers == 0} {
+    puts "ECO: the repair's route left no markers"
+    exit
+  }
+  if {![env_var_exists_and_non_empty BIRA_ECO_ROUTE_END_ITERATION]} {
+    error "the repair's route left $markers markers and BIRA_ECO_ROUTE_END_ITERATION is not set"
+  }
+  puts "ECO: routing on from $markers markers"
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  remove_fillers
+  eco_route $::env(BIRA_ECO_ROUTE_END_ITERATION)
+  set out [open $report a]
+  puts $out "$mode  route  $markers markers before, [route_markers $drc_report] after"
+  close $out
+  eco_finish routed
+  exit
+}
+
 if {$step eq "extract"} {
   file copy -force $::env(RESULTS_DIR)/5_route.odb $input
   read_db $input
@@ -49,14 +153,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set report $::env(REPORTS_DIR)/5_route_eco.rpt
-proc eco_summary {report label} {
-  set out [open $report a]
-  puts $out [format "%-5s %-6s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses" \
-    $::mode $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  close $out
-}
 if {$mode eq "func"} {
   file delete $report
 }
@@ -92,6 +188,12 @@ if {$mode eq "func" && [info exists ::env(BIRA_PORT_BALANCE)]} {
   port_balance 15.0 eco_balance {}
 }
 
+# The flow's cell exclusions: read_db applies none of them, unlike the stock stage scripts. Without
+# them the top's first ECO buffered a long wire of a clock gate enable with an HB1xp67 hold cell
+# (108 ps at SS), and setup ended at -16.1 ps there.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 if {$mode eq "func"} {
   repair_design_helper
@@ -180,52 +282,17 @@ dict for {name net} $changed_nets {
 }
 puts "ECO: $changed cells added, resized or moved, $rerouted nets routed again"
 
+file delete $drc_report
 if {$changed} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  set end_iteration ""
+  if {[env_var_exists_and_non_empty BIRA_ECO_ROUTE_END_ITERATION]} {
+    set end_iteration $::env(BIRA_ECO_ROUTE_END_ITERATION)
+  } elseif {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
   }
-
-  # The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
-  # touch, as it did on the tile's sixth route after twelve minutes of its second pass. Those nets
-  # lose their wires too, and the route runs again, at most three times.
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {[llength $pins] == 0 || $attempt == 2} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      # The database keeps the escaped names (g_entry\[21\]) that the message prints.
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, which is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "ECO: [$net getName] routed again for DRT-1231 at $pin"
-    }
-  }
+  eco_route $end_iteration
+} else {
+  # Nothing was routed: an empty marker report, as the router writes for a clean route
+  close [open $drc_report w]
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Written before the extraction below, which would drop the patches
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
-}
-eco_summary $report after
+eco_finish after

@@ -66,6 +66,10 @@ if {$mode eq "func" && [info exists ::env(BIRA_PORT_BALANCE)]} {
   port_balance 20.0 route_balance {}
 }
 
+# The flow's cell exclusions, which read_db does not apply (see route_eco.tcl)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 if {$mode eq "func"} {
   repair_design -verbose
