@@ -9,7 +9,9 @@ proc mean_arrival {pins} {
 }
 
 # Sign-off holds each register that a port of clk reaches within 41.65 ps (5% of the period) of
-# their mean arrival. Gated branches of the tree came out up to 134 ps early at SS in the first
+# the mean arrival of all of clk's registers. This balance centres the port registers on their own
+# mean instead, and delays only early ones: the tile's port registers lie about 28 ps after the
+# all-register mean at SS, and two of them stayed 42.6 ps after it. Gated branches of the tree came out up to 134 ps early at SS in the first
 # sign-off run of the top. A buffer ahead of the clock pins of each early group on a leaf net
 # delays them; the loop ends when every port register is within the target or after 12 rounds.
 # The ports timed against clk: fail lanes, result stream, core reset and scan data (scan_en and
