@@ -297,6 +297,30 @@ taps and fill.
      - 21,237 and 8 tiles
      - 2,972.9
      - "ECO of the tile, sixth route of the top"
+   * - tile-eco-2
+     - 9f40ffe RTL, 51058c6 flow
+     - bira_tile
+     - tile-eco-1 routed on (route step, eight passes); sign-off, workload (shift: power and IR)
+     - +4.7 (sign-off, SS)
+     - 0.0
+     - +4.2 (sign-off, all modes)
+     - n/a
+     - 0 router markers (0 in sign-off)
+     - 40,090
+     - 5,676.7
+     - "ECO routes of both levels"
+   * - top-eco-2
+     - 70d15be RTL, 51058c6 flow
+     - bira_top
+     - second ECO round on top-route-6, function and shift; sign-off, workload (shift: power and IR)
+     - +0.2 (sign-off, SS, to res_data[56]); +5.6 between registers
+     - 0.0
+     - +4.7 (sign-off, all modes)
+     - n/a
+     - 0 router markers (0 in sign-off)
+     - 21,245 and 8 tiles
+     - 2,973.6
+     - "ECO routes of both levels"
    * - mutants-1
      - 5bb6ac7
      - bira_top
@@ -336,3 +360,8 @@ The top's surviving mutants, with the count run and the synchronizer proof:
 The tile's ECO and the sixth route of the top: "ECO of the tile, sixth route
 of the top" (route-7.rst), the `bira_top-workload` rows of runs/signoff.csv and
 the `power_mw` row of `bira_top-shift`.
+The tile's ECO routed to the end, the top's second ECO round, both levels'
+whole sign-off runs and the RTL freeze: "ECO routes of both levels"
+(route-8.rst), the `bira_tile-workload` and `bira_top-workload` rows of
+runs/signoff.csv and the `power_mw` rows of both `-shift` names (their other
+rows come from older whole runs in shift).

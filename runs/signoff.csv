@@ -11,7 +11,7 @@ bira_tile-shift,excepted_endpoints,0
 bira_tile-shift,exceptions,9
 bira_tile-shift,hold_slack_ns,-0.350068
 bira_tile-shift,period_ns,0.833
-bira_tile-shift,power_mw,8.91595
+bira_tile-shift,power_mw,8.91883
 bira_tile-shift,setup_slack_ns,-0.161997
 bira_tile-shift,synth_cells,34529
 bira_tile-shift,timed_endpoints,32953
@@ -21,18 +21,18 @@ bira_tile-workload,bench_fails_per_ns,9.6038
 bira_tile-workload,bench_latency_cycles,11
 bira_tile-workload,bench_traffic_end_ns,2617.7
 bira_tile-workload,bench_traffic_start_ns,117.036
-bira_tile-workload,cell_area_um2,5676.29
+bira_tile-workload,cell_area_um2,5676.68
 bira_tile-workload,core_area_um2,8871.57
 bira_tile-workload,die_area_um2,9286.8
 bira_tile-workload,excepted_endpoints,0
 bira_tile-workload,exceptions,9
-bira_tile-workload,hold_slack_ns,0.005299
+bira_tile-workload,hold_slack_ns,0.004206
 bira_tile-workload,period_ns,0.833
-bira_tile-workload,power_mw,3.62677
-bira_tile-workload,setup_slack_ns,-0.033179
+bira_tile-workload,power_mw,3.62967
+bira_tile-workload,setup_slack_ns,0.004728
 bira_tile-workload,synth_cells,36272
 bira_tile-workload,timed_endpoints,34813
-bira_tile-workload,wire_length_um,341397
+bira_tile-workload,wire_length_um,341408
 bira_top-shift,bench_cycles,2009
 bira_top-shift,bench_fails_per_ns,9.6038
 bira_top-shift,bench_latency_cycles,9
@@ -46,7 +46,7 @@ bira_top-shift,exceptions,17
 bira_top-shift,hold_slack_ns,-0.100995
 bira_top-shift,max_delays_ns,2.499
 bira_top-shift,period_ns,0.833
-bira_top-shift,power_mw,5.05609
+bira_top-shift,power_mw,5.05674
 bira_top-shift,setup_slack_ns,-0.146476
 bira_top-shift,synth_cells,10770
 bira_top-shift,timed_endpoints,19981
@@ -56,16 +56,16 @@ bira_top-workload,bench_fails_per_ns,9.6038
 bira_top-workload,bench_latency_cycles,11
 bira_top-workload,bench_traffic_end_ns,2617.7
 bira_top-workload,bench_traffic_start_ns,117.036
-bira_top-workload,cell_area_um2,2972.92
+bira_top-workload,cell_area_um2,2973.56
 bira_top-workload,core_area_um2,94111.3
 bira_top-workload,die_area_um2,97062.5
 bira_top-workload,excepted_endpoints,292
 bira_top-workload,exceptions,17
-bira_top-workload,hold_slack_ns,0.004728
+bira_top-workload,hold_slack_ns,0.004717
 bira_top-workload,max_delays_ns,2.499
 bira_top-workload,period_ns,0.833
-bira_top-workload,power_mw,38.8567
-bira_top-workload,setup_slack_ns,-0.016111
+bira_top-workload,power_mw,38.8809
+bira_top-workload,setup_slack_ns,0.000192
 bira_top-workload,synth_cells,10746
 bira_top-workload,timed_endpoints,20443
-bira_top-workload,wire_length_um,265354
+bira_top-workload,wire_length_um,265361

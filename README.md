@@ -12,47 +12,45 @@ register port and test control.
 
 ![bira_top after routing](runs/pictures/bira_top_route.png)
 
-The picture shows `bira_top` after its sixth route (record "ECO of the tile,
-sixth route of the top" in runs/, from the flow's final report of that run):
-eight tiles in two columns and the top's logic in the spine and the south
-band, with no router marker left. The routed tile is
-runs/pictures/bira_tile_route.png from the tile's sixth route (record "Sixth
-route of the tile, fifth of the top"), the placed tile
-runs/bira_tile_place.png and the placed top runs/pictures/bira_top_place.png.
+The picture shows `bira_top` after its sixth route and second ECO round
+(record "ECO routes of both levels" in runs/, from the flow's final report of
+that run): eight tiles in two columns and the top's logic in the spine and the
+south band, with no router marker left. The routed tile is
+runs/pictures/bira_tile_route.png from the tile's routed ECO (same record),
+the placed tile runs/bira_tile_place.png and the placed top
+runs/pictures/bira_top_place.png.
 
 ## Status
 
-The design is **not signed off**. The top was built again from synthesis on
-RTL 70d15be, whose counters give their clock gate enables a clear flip-flop of
-their own, and was repaired by an ECO on its routed wires (record "ECO of the
-tile, sixth route of the top"). Its routing, DRC on the windows that the deck
-ran, LVS and port skew now pass. It is SIGNOFF FAIL only on pending rows that
-no longer fail (now removed), and open on one setup endpoint (-16.1 ps) and
-on the tile's report. The tile keeps its sixth route on RTL 9f40ffe. It is
-SIGNOFF OPEN: setup -33.2 ps in the engine, port skew 0.9 ps over, the slew
-limit on 18 pins, 74 router markers and 2 DRC markers. Its ECO met setup, hold
-and slew on its extraction (+5.0 ps), but the ECO's route ended at 1,196
-markers, so the tile was not signed off on it. RTL freeze is not declared.
-signoff/pending lists every open item with its figure.
+The design is **not signed off**, by one figure. The tile's ECO on its routed
+wires was routed to the end, and the top was given a second ECO round (record
+"ECO routes of both levels"). The tile is SIGNOFF OPEN, 25 checks passed: only
+its port skew misses, 42.6 ps at SS against 41.65 on two of its 119 port
+registers, the input stage's valid flags. The top is SIGNOFF OPEN, 28 checks
+passed: only its hierarchy check is open, because the tile's report is not a
+pass. Both levels meet setup and hold in every mode and corner, and flat
+timing passes in every mode. RTL freeze is declared at commit 70d15be (record
+"ECO routes of both levels"); an RTL change from here needs a reason from a
+report, a review or a failing test, written in its commit. signoff/pending
+lists every open item with its figure.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run of the sixth route of the top |
+| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run, record "ECO routes of both levels" |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
-| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, record "ECO of the tile, sixth route of the top" |
+| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, record "ECO routes of both levels" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, record "Sixth route of the tile, fifth of the top"; signoff/pending `lock_planned_cells` |
-| tile setup / hold, SS | met | -33.2 ps (289 endpoints) / met (+5.3 ps) | `bira_tile-workload` run, same record; signoff/pending `bira_tile:slack` |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.627 mW func, 0.167%; shift 8.916 mW, 0.110% | `bira_tile-workload` run and `--only power,ir` in shift, same record |
-| top setup, SS, func | met | -16.1 ps (1 endpoint: lane 3's result counter gate enable) | `bira_top-workload` run, record "ECO of the tile, sixth route of the top" |
-| top hold, func and shift | met | met in every mode (+4.7 ps) | same run |
-| clock port skew | at most 41.65 ps | top 26.3 ps at SS (met); tile 42.5 ps at SS (2 of 119 port registers) | `bira_top-workload` and `bira_tile-workload` runs, same record |
+| tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, record "ECO routes of both levels"; signoff/pending `lock_planned_cells` |
+| tile setup / hold, all modes | met | met (+4.7 ps / +4.2 ps) | `bira_tile-workload` run, record "ECO routes of both levels" |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.630 mW func, 0.167%; shift 8.919 mW, 0.109% | `bira_tile-workload` run and `--only power,ir` in shift, same record |
+| top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run, record "ECO routes of both levels" |
+| clock port skew | at most 41.65 ps | top 26.3 ps at SS (met); tile 42.6 ps at SS (2 of 119 port registers) | `bira_top-workload` and `bira_tile-workload` runs, same record |
 | clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 59.8 ps) | same runs |
-| SLVT share | at most 32% | 1.27% (tile), 1.48% (top with tiles) | `make slvt` on both sign-off netlists, record "ECO of the tile, sixth route of the top" |
-| scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, record "ECO of the tile, sixth route of the top" |
-| flat timing | every mode met | func SS setup -33.2 ps inside the tiles, as signed off; every other mode and corner met; through the tile ports hold +5.4 ps (func FF) | scripts/flat_timing.sh, record "ECO of the tile, sixth route of the top" |
-| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.86 mW with each tile at 3.627 mW); shift 0.172% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, record "ECO of the tile, sixth route of the top", 4 by 10 bumps (signoff/bira_top_bumps.csv) |
-| DRC, LVS | clean | tile 2 DRC markers and 10 shorts; top clean (DRC on the 196 of 980 windows that the deck ran) | signoff/pending `bira_tile:drc`, `bira_tile:lvs`; `bira_top-workload` run |
+| SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on both sign-off netlists, same record |
+| scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, same record |
+| flat timing | every mode met | met in every mode and corner (setup +4.7 ps, hold +4.2 ps; through the tile ports hold +6.3 ps at FF) | scripts/flat_timing.sh, same record |
+| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.88 mW with each tile at 3.63 mW); shift 0.172% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran: 36 of 99 in the tile, 196 of 980 at the top; LVS as a wiring trace, since asap7 has no deck) | `bira_tile-workload` and `bira_top-workload` runs, same record |
 
 ## Using the repository
 
@@ -80,7 +78,7 @@ top. A stage runs again when the content of its scripts or settings changes.
 Both levels' last misses are mended by an ECO on their routed wires
 (flow/scripts/route_eco.tcl, `ROUTE_ECO_bira_tile=1` and `ROUTE_ECO_bira_top=1`),
 which routes only the nets whose pins changed, in function and, at the top, in
-scan shift for hold. The older repair that routes every net again
+scan shift for hold, and routes on while markers remain. The older repair that routes every net again
 (flow/scripts/route_repair.tcl) is kept behind `ROUTE_REPAIR_bira_top=1`. `make
 power-estimate` estimates both placed levels, `make stil` writes
 dft/bira_top.stil from the chain reports, and `make signoff`
