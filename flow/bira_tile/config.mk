@@ -97,5 +97,9 @@ export DETAILED_ROUTE_END_ITERATION = 3
 # Router passes of the ECO on the routed wires (route_eco.tcl). Its first three route only the
 # nets that the ECO cleared; the passes after them rip up nets at markers.
 export BIRA_ECO_ROUTE_END_ITERATION = 20
+# Port registers later than the mean arrival of all of clk's registers by more than this (ps, with
+# the SDC's derates; sign-off reads about 6% more) take their clock one buffer up in the ECO
+# (port_late in port_balance.tcl). Sign-off allows 41.65 ps.
+export BIRA_ECO_PORT_LATE = 35
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1

@@ -17,7 +17,9 @@ proc mean_arrival {pins} {
 # The ports timed against clk: fail lanes, result stream, core reset and scan data (scan_en and
 # test_mode are held by case analysis, the APB ports belong to apb_pclk).
 # update is the command that brings the parasitics up to date after each round.
-proc port_balance {target prefix update} {
+# The clock pins of the registers that a port of clk reaches, or that reach one (the top's tile
+# copies and clock gates left out)
+proc port_register_pins {} {
   set clk_inputs [get_ports {fail_valid* fail_data* res_ready rst_n scan_in*}]
   set clk_outputs [get_ports {fail_ready* res_valid res_data* res_lane* scan_out*}]
   set port_regs [concat \
@@ -41,6 +43,11 @@ proc port_balance {target prefix update} {
   if {[llength $port_pins] == 0} {
     error "no port registers of clk found"
   }
+  return $port_pins
+}
+
+proc port_balance {target prefix update} {
+  set port_pins [port_register_pins]
 
   set added 0
   for {set round 0} {$round < 12} {incr round} {
@@ -77,4 +84,50 @@ proc port_balance {target prefix update} {
   puts [format "Port balance: %d port registers of clk, %.1f to %+.1f ps about their mean, %d buffers" \
     [llength $port_pins] $spread_low $spread_high $added]
   set ::port_balance_done 1
+}
+
+# Late port registers, against the mean arrival of all of clk's registers as sign-off counts it.
+# port_balance only delays early registers. Each port register later than that mean by more than
+# target ps (arrivals with the SDC's derates) takes its clock from the input net of its leaf
+# buffer instead, one buffer earlier. On the tile's routed ECO the input stage's two valid flags
+# stood +40.1 and +39.3 ps after the mean (42.6 ps in sign-off, at most 41.65) on
+# clknet_3_6__leaf_core_clk_regs; moved one buffer up, the latest port register read +32.4 ps.
+# The leaf and the buffer's input net change pins, so the ECO routes both again.
+proc port_late {target update} {
+  set all_pins [all_registers -clock clk -edge_triggered -clock_pins]
+  set mean [mean_arrival $all_pins]
+  set moved 0
+  foreach pin [port_register_pins] {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$offset <= $target} {
+      continue
+    }
+    set leaf [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $leaf -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "port_late: [get_full_name $leaf] has [llength $drivers] drivers"
+    }
+    set buffer [get_cells -of_objects $drivers]
+    if {![string match BUF* [get_property $buffer ref_name]]} {
+      error "port_late: [get_full_name $pin] hangs on [get_property $buffer ref_name], not a clock buffer"
+    }
+    set upstream [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    puts [format "Port late: %s at %+.1f ps from the mean of all registers, moved from %s to %s" \
+      [get_full_name $pin] $offset [get_full_name $leaf] [get_full_name $upstream]]
+    disconnect_pin $leaf $pin
+    connect_pin $upstream $pin
+    incr moved
+  }
+  eval $update
+  sta::delays_invalid
+  set mean [mean_arrival $all_pins]
+  set latest -1e9
+  foreach pin [port_register_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $mean)}]
+  }
+  puts [format "Port late: %d clock pins moved, latest port register %+.1f ps from the mean of all registers" \
+    $moved $latest]
+  if {$latest > $target} {
+    error "port_late: a port register still lies [format %.1f $latest] ps after the mean"
+  }
 }

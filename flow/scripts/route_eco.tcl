@@ -187,6 +187,14 @@ if {$mode eq "func" && [info exists ::env(BIRA_PORT_BALANCE)]} {
   source [file join [file dirname [info script]] port_balance.tcl]
   port_balance 15.0 eco_balance {}
 }
+# Port registers later than the mean of all registers by more than BIRA_ECO_PORT_LATE ps move one
+# clock buffer up (port_late in port_balance.tcl)
+if {$mode eq "func" && [env_var_exists_and_non_empty BIRA_ECO_PORT_LATE]} {
+  if {![info exists ::env(BIRA_PORT_BALANCE)]} {
+    source [file join [file dirname [info script]] port_balance.tcl]
+  }
+  port_late $::env(BIRA_ECO_PORT_LATE) {}
+}
 
 # The flow's cell exclusions: read_db applies none of them, unlike the stock stage scripts. Without
 # them the top's first ECO buffered a long wire of a clock gate enable with an HB1xp67 hold cell
