@@ -321,6 +321,30 @@ taps and fill.
      - 21,245 and 8 tiles
      - 2,973.6
      - "ECO routes of both levels"
+   * - tile-eco-3
+     - 9f40ffe RTL, 8eb37c1 flow
+     - bira_tile
+     - third ECO round on tile-eco-2 (function, ``port_late``), routed; views; sign-off, workload (shift: power and IR)
+     - +7.2 (sign-off, SS)
+     - 0.0
+     - +5.2 (sign-off, all modes)
+     - n/a
+     - 0 router markers (0 in sign-off)
+     - 40,092
+     - 5,676.8
+     - "Port skew of the tile: a third ECO round"
+   * - top-eco-2-final
+     - 70d15be RTL, 8eb37c1 flow
+     - bira_top
+     - top-eco-2's layout, final report and GDS again with tile-eco-3's views and GDS; sign-off, workload (shift: power and IR)
+     - +0.2 (sign-off, SS, to res_data[56]); +5.6 between registers
+     - 0.0
+     - +4.7 (sign-off, all modes)
+     - n/a
+     - 0 router markers (0 in sign-off)
+     - 21,245 and 8 tiles
+     - 2,973.6
+     - "Port skew of the tile: a third ECO round"
    * - mutants-1
      - 5bb6ac7
      - bira_top
@@ -365,3 +389,8 @@ whole sign-off runs and the RTL freeze: "ECO routes of both levels"
 (route-8.rst), the `bira_tile-workload` and `bira_top-workload` rows of
 runs/signoff.csv and the `power_mw` rows of both `-shift` names (their other
 rows come from older whole runs in shift).
+The tile's third ECO round, which closed its port skew, and both levels'
+SIGNOFF PASS runs: "Port skew of the tile: a third ECO round" (route-9.rst),
+the `bira_tile-workload` and `bira_top-workload` rows of runs/signoff.csv and
+the `power_mw` rows of both `-shift` names (their other rows come from older
+whole runs in shift).

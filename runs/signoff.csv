@@ -11,7 +11,7 @@ bira_tile-shift,excepted_endpoints,0
 bira_tile-shift,exceptions,9
 bira_tile-shift,hold_slack_ns,-0.350068
 bira_tile-shift,period_ns,0.833
-bira_tile-shift,power_mw,8.91883
+bira_tile-shift,power_mw,8.91973
 bira_tile-shift,setup_slack_ns,-0.161997
 bira_tile-shift,synth_cells,34529
 bira_tile-shift,timed_endpoints,32953
@@ -21,18 +21,18 @@ bira_tile-workload,bench_fails_per_ns,9.6038
 bira_tile-workload,bench_latency_cycles,11
 bira_tile-workload,bench_traffic_end_ns,2617.7
 bira_tile-workload,bench_traffic_start_ns,117.036
-bira_tile-workload,cell_area_um2,5676.68
+bira_tile-workload,cell_area_um2,5676.83
 bira_tile-workload,core_area_um2,8871.57
 bira_tile-workload,die_area_um2,9286.8
 bira_tile-workload,excepted_endpoints,0
 bira_tile-workload,exceptions,9
-bira_tile-workload,hold_slack_ns,0.004206
+bira_tile-workload,hold_slack_ns,0.005237
 bira_tile-workload,period_ns,0.833
-bira_tile-workload,power_mw,3.62967
-bira_tile-workload,setup_slack_ns,0.004728
+bira_tile-workload,power_mw,3.63151
+bira_tile-workload,setup_slack_ns,0.007163
 bira_tile-workload,synth_cells,36272
 bira_tile-workload,timed_endpoints,34813
-bira_tile-workload,wire_length_um,341408
+bira_tile-workload,wire_length_um,341444
 bira_top-shift,bench_cycles,2009
 bira_top-shift,bench_fails_per_ns,9.6038
 bira_top-shift,bench_latency_cycles,9
@@ -64,7 +64,7 @@ bira_top-workload,exceptions,17
 bira_top-workload,hold_slack_ns,0.004717
 bira_top-workload,max_delays_ns,2.499
 bira_top-workload,period_ns,0.833
-bira_top-workload,power_mw,38.8809
+bira_top-workload,power_mw,38.8956
 bira_top-workload,setup_slack_ns,0.000192
 bira_top-workload,synth_cells,10746
 bira_top-workload,timed_endpoints,20443

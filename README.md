@@ -13,43 +13,48 @@ register port and test control.
 ![bira_top after routing](runs/pictures/bira_top_route.png)
 
 The picture shows `bira_top` after its sixth route and second ECO round
-(record "ECO routes of both levels" in runs/, from the flow's final report of
-that run): eight tiles in two columns and the top's logic in the spine and the
-south band, with no router marker left. The routed tile is
-runs/pictures/bira_tile_route.png from the tile's routed ECO (same record),
+(record "ECO routes of both levels" in runs/), from the flow's final report made
+again with the tile's third ECO round (record "Port skew of the tile: a third
+ECO round"): eight tiles in two columns and the top's logic in the spine and
+the south band, with no router marker left. The routed tile is
+runs/pictures/bira_tile_route.png from the tile's third ECO round (same record),
 the placed tile runs/bira_tile_place.png and the placed top
 runs/pictures/bira_top_place.png.
 
 ## Status
 
-The design is **not signed off**, by one figure. The tile's ECO on its routed
-wires was routed to the end, and the top was given a second ECO round (record
-"ECO routes of both levels"). The tile is SIGNOFF OPEN, 25 checks passed: only
-its port skew misses, 42.6 ps at SS against 41.65 on two of its 119 port
-registers, the input stage's valid flags. The top is SIGNOFF OPEN, 28 checks
-passed: only its hierarchy check is open, because the tile's report is not a
-pass. Both levels meet setup and hold in every mode and corner, and flat
-timing passes in every mode. RTL freeze is declared at commit 70d15be (record
-"ECO routes of both levels"); an RTL change from here needs a reason from a
-report, a review or a failing test, written in its commit. signoff/pending
-lists every open item with its figure.
+Both levels are **signed off**: `signoff run` reads SIGNOFF PASS for
+`bira_tile` (26 checks passed) and for `bira_top` (29 checks passed, its
+hierarchy check on the tile's passing report), record "Port skew of the tile:
+a third ECO round". The tile's last miss, its port skew, was closed by a third
+ECO round that moves port registers trailing the mean arrival of all
+registers one clock buffer up (flow/scripts/port_balance.tcl, `port_late`).
+The tile's port skew now passes by 0.15 ps (41.5 ps at SS, at most 41.65).
+Both levels meet setup and hold in every mode and corner, and flat timing
+passes in every mode. RTL freeze is declared at commit 70d15be (record "ECO
+routes of both levels"); an RTL change from here needs a reason from a report,
+a review or a failing test, written in its commit. signoff/pending lists the
+items still open, each with its figure: the tile's cell count against the
+plan, the locked planned sizes, the top's floorplan band, the STIL shift rate,
+the top's port paths in flat timing and the surviving mutants. `make signoff`
+has not been run to its end (see below).
 
 | target | specified | measured | run |
 |---|---|---|---|
-| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run, record "ECO routes of both levels" |
+| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run, record "Port skew of the tile: a third ECO round" |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
-| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, record "ECO routes of both levels" |
+| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, same record |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, record "ECO routes of both levels"; signoff/pending `lock_planned_cells` |
-| tile setup / hold, all modes | met | met (+4.7 ps / +4.2 ps) | `bira_tile-workload` run, record "ECO routes of both levels" |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.630 mW func, 0.167%; shift 8.919 mW, 0.109% | `bira_tile-workload` run and `--only power,ir` in shift, same record |
-| top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run, record "ECO routes of both levels" |
-| clock port skew | at most 41.65 ps | top 26.3 ps at SS (met); tile 42.6 ps at SS (2 of 119 port registers) | `bira_top-workload` and `bira_tile-workload` runs, same record |
+| tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, same record; signoff/pending `lock_planned_cells` |
+| tile setup / hold, all modes | met | met (+7.2 ps / +5.2 ps) | `bira_tile-workload` run, same record |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` run and `--only power,ir` in shift, same record |
+| top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run, same record |
+| clock port skew | at most 41.65 ps | met: tile 41.5 ps at SS, top 26.3 ps at SS | `bira_tile-workload` and `bira_top-workload` runs, same record |
 | clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 59.8 ps) | same runs |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on both sign-off netlists, same record |
 | scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, same record |
-| flat timing | every mode met | met in every mode and corner (setup +4.7 ps, hold +4.2 ps; through the tile ports hold +6.3 ps at FF) | scripts/flat_timing.sh, same record |
-| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.88 mW with each tile at 3.63 mW); shift 0.172% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| flat timing | every mode met | met in every mode and corner (setup +5.6 ps, hold +5.2 ps; through the tile ports hold +6.3 ps at FF) | scripts/flat_timing.sh, same record |
+| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.90 mW with each tile at 3.632 mW); shift 0.172% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
 | DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran: 36 of 99 in the tile, 196 of 980 at the top; LVS as a wiring trace, since asap7 has no deck) | `bira_tile-workload` and `bira_top-workload` runs, same record |
 
 ## Using the repository
@@ -78,7 +83,10 @@ top. A stage runs again when the content of its scripts or settings changes.
 Both levels' last misses are mended by an ECO on their routed wires
 (flow/scripts/route_eco.tcl, `ROUTE_ECO_bira_tile=1` and `ROUTE_ECO_bira_top=1`),
 which routes only the nets whose pins changed, in function and, at the top, in
-scan shift for hold, and routes on while markers remain. The older repair that routes every net again
+scan shift for hold, and routes on while markers remain. In the tile it also
+moves port registers that trail the mean arrival of all registers by more
+than `BIRA_ECO_PORT_LATE` one clock buffer up. The older repair that routes
+every net again
 (flow/scripts/route_repair.tcl) is kept behind `ROUTE_REPAIR_bira_top=1`. `make
 power-estimate` estimates both placed levels, `make stil` writes
 dft/bira_top.stil from the chain reports, and `make signoff`
@@ -86,7 +94,12 @@ dft/bira_top.stil from the chain reports, and `make signoff`
 levels for both workloads, then the project's own scripts: the bump check
 (scripts/bumps.py), flat timing (scripts/flat_timing.sh), the scan shift
 simulation (scripts/scan_sim.py), the four-state simulation and the SLVT
-share (scripts/check_slvt.py). `make signoff` has not yet been run to its end.
+share (scripts/check_slvt.py). `make signoff` has not yet been run to its end:
+a run from a clean clone at commit 085a550 (6 cores) built the tile through
+synthesis, floorplan, placement with its checks, the clock tree and global
+route, and was stopped in the tile's detailed route after 70 minutes to free
+the cores for the sign-off runs (record "Port skew of the tile: a third ECO
+round"). signoff/pending `make_signoff` lists it.
 
 The project needs the tools of the machine image: `signoff` (the sign-off
 command, which judges what the project builds), OpenROAD-flow-scripts in
