@@ -324,7 +324,7 @@ taps and fill.
    * - tile-eco-3
      - 9f40ffe RTL, 8eb37c1 flow
      - bira_tile
-     - third ECO round on tile-eco-2 (function, ``port_late``), routed; views; sign-off, workload (shift: power and IR)
+     - third ECO round on tile-eco-2 (function, ``port_late``), routed; views; whole sign-off runs, workload and shift
      - +7.2 (sign-off, SS)
      - 0.0
      - +5.2 (sign-off, all modes)
@@ -336,7 +336,7 @@ taps and fill.
    * - top-eco-2-final
      - 70d15be RTL, 8eb37c1 flow
      - bira_top
-     - top-eco-2's layout, final report and GDS again with tile-eco-3's views and GDS; sign-off, workload (shift: power and IR)
+     - top-eco-2's layout, final report and GDS again with tile-eco-3's views and GDS; whole sign-off runs, workload and shift
      - +0.2 (sign-off, SS, to res_data[56]); +5.6 between registers
      - 0.0
      - +4.7 (sign-off, all modes)
@@ -391,6 +391,5 @@ runs/signoff.csv and the `power_mw` rows of both `-shift` names (their other
 rows come from older whole runs in shift).
 The tile's third ECO round, which closed its port skew, and both levels'
 SIGNOFF PASS runs: "Port skew of the tile: a third ECO round" (route-9.rst),
-the `bira_tile-workload` and `bira_top-workload` rows of runs/signoff.csv and
-the `power_mw` rows of both `-shift` names (their other rows come from older
-whole runs in shift).
+and every row of runs/signoff.csv, from whole runs of both levels in both
+workloads.

@@ -94,7 +94,11 @@ drives the leaf buffer of ``clknet_3_7``, and ``port_late`` times the changed
 nets without parasitics, so its figure after the move left that load out.
 
 The shift workload (``--only power,ir -D workload=shift -D power_mode=shift``,
-on the same database) read 8.920 mW and 0.109% (VDD), 0.106% (VSS).
+on the same database) read 8.920 mW and 0.109% (VDD), 0.106% (VSS). After the
+top's run, a whole run in that workload (``signoff run signoff/bira_tile.toml
+-j 10 -D workload=shift -D power_mode=shift --record``, 28 minutes beside a
+local CI run) read **SIGNOFF PASS, 26 checks passed**, with the same slack,
+clock and power figures.
 
 The top
 -------
@@ -129,8 +133,14 @@ once the tile's report passed; the row was removed and the run started again
     PASS  bench (latency 11, 9.6038 fails/ns), mutants, coverage, gatesim and the rest
 
 The shift workload (``--only power,ir -D workload=shift -D power_mode=shift``)
-read 5.057 mW and 0.172% (VDD), with the tiles' power left out, so it is an
-estimate.
+read 5.057 mW and 0.172% (VDD), with the tiles' power left out, so it was an
+estimate. After the tile's whole run in that workload, a whole run of the top
+in it (``signoff run signoff/bira_top.toml -j 12 -D workload=shift -D
+power_mode=shift --record``, 34 minutes) read **SIGNOFF PASS, 29 checks
+passed**, with its hierarchy check on the tile's shift report. It counts each
+tile at the 8.92 mW of the tile's own shift run: 76.41 mW in all, and an IR
+drop of 0.597% (VDD, at ``u_tile3``) and 0.558% (VSS), at most 1.8%. This
+replaces the estimate.
 
 The project's scripts
 ---------------------

@@ -1,21 +1,21 @@
 name,figure,value
 bira_tile-shift,bench_cycles,2009
 bira_tile-shift,bench_fails_per_ns,9.6038
-bira_tile-shift,bench_latency_cycles,9
+bira_tile-shift,bench_latency_cycles,11
 bira_tile-shift,bench_traffic_end_ns,2617.7
 bira_tile-shift,bench_traffic_start_ns,117.036
-bira_tile-shift,cell_area_um2,5395.85
-bira_tile-shift,core_area_um2,8383.73
-bira_tile-shift,die_area_um2,8787.54
+bira_tile-shift,cell_area_um2,5676.83
+bira_tile-shift,core_area_um2,8871.57
+bira_tile-shift,die_area_um2,9286.8
 bira_tile-shift,excepted_endpoints,0
 bira_tile-shift,exceptions,9
-bira_tile-shift,hold_slack_ns,-0.350068
+bira_tile-shift,hold_slack_ns,0.005237
 bira_tile-shift,period_ns,0.833
 bira_tile-shift,power_mw,8.91973
-bira_tile-shift,setup_slack_ns,-0.161997
-bira_tile-shift,synth_cells,34529
-bira_tile-shift,timed_endpoints,32953
-bira_tile-shift,wire_length_um,343158
+bira_tile-shift,setup_slack_ns,0.007163
+bira_tile-shift,synth_cells,36272
+bira_tile-shift,timed_endpoints,34813
+bira_tile-shift,wire_length_um,341444
 bira_tile-workload,bench_cycles,5889
 bira_tile-workload,bench_fails_per_ns,9.6038
 bira_tile-workload,bench_latency_cycles,11
@@ -35,22 +35,22 @@ bira_tile-workload,timed_endpoints,34813
 bira_tile-workload,wire_length_um,341444
 bira_top-shift,bench_cycles,2009
 bira_top-shift,bench_fails_per_ns,9.6038
-bira_top-shift,bench_latency_cycles,9
+bira_top-shift,bench_latency_cycles,11
 bira_top-shift,bench_traffic_end_ns,2617.7
 bira_top-shift,bench_traffic_start_ns,117.036
-bira_top-shift,cell_area_um2,2535.77
-bira_top-shift,core_area_um2,89506.5
-bira_top-shift,die_area_um2,92384
-bira_top-shift,excepted_endpoints,2292
+bira_top-shift,cell_area_um2,2973.56
+bira_top-shift,core_area_um2,94111.3
+bira_top-shift,die_area_um2,97062.5
+bira_top-shift,excepted_endpoints,292
 bira_top-shift,exceptions,17
-bira_top-shift,hold_slack_ns,-0.100995
+bira_top-shift,hold_slack_ns,0.004717
 bira_top-shift,max_delays_ns,2.499
 bira_top-shift,period_ns,0.833
-bira_top-shift,power_mw,5.05674
-bira_top-shift,setup_slack_ns,-0.146476
-bira_top-shift,synth_cells,10770
-bira_top-shift,timed_endpoints,19981
-bira_top-shift,wire_length_um,237808
+bira_top-shift,power_mw,76.4146
+bira_top-shift,setup_slack_ns,0.000192
+bira_top-shift,synth_cells,10746
+bira_top-shift,timed_endpoints,20443
+bira_top-shift,wire_length_um,265361
 bira_top-workload,bench_cycles,5889
 bira_top-workload,bench_fails_per_ns,9.6038
 bira_top-workload,bench_latency_cycles,11

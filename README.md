@@ -25,7 +25,8 @@ runs/pictures/bira_top_place.png.
 
 Both levels are **signed off**: `signoff run` reads SIGNOFF PASS for
 `bira_tile` (26 checks passed) and for `bira_top` (29 checks passed, its
-hierarchy check on the tile's passing report), record "Port skew of the tile:
+hierarchy check on the tile's passing report), for the functional workload
+and for the shift workload in whole runs of their own, record "Port skew of the tile:
 a third ECO round". The tile's last miss, its port skew, was closed by a third
 ECO round that moves port registers trailing the mean arrival of all
 registers one clock buffer up (flow/scripts/port_balance.tcl, `port_late`).
@@ -47,14 +48,14 @@ has not been run to its end (see below).
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, same record; signoff/pending `lock_planned_cells` |
 | tile setup / hold, all modes | met | met (+7.2 ps / +5.2 ps) | `bira_tile-workload` run, same record |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` run and `--only power,ir` in shift, same record |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` and `bira_tile-shift` runs, same record |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run, same record |
 | clock port skew | at most 41.65 ps | met: tile 41.5 ps at SS, top 26.3 ps at SS | `bira_tile-workload` and `bira_top-workload` runs, same record |
 | clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 59.8 ps) | same runs |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on both sign-off netlists, same record |
 | scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, same record |
 | flat timing | every mode met | met in every mode and corner (setup +5.6 ps, hold +5.2 ps; through the tile ports hold +6.3 ps at FF) | scripts/flat_timing.sh, same record |
-| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.90 mW with each tile at 3.632 mW); shift 0.172% with the tiles' power left out (estimate) | `bira_top-workload` run and `--only power,ir` in shift, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
+| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.90 mW with each tile at 3.632 mW); shift 0.597% (76.41 mW with each tile at its own 8.920 mW) | `bira_top-workload` and `bira_top-shift` runs, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
 | DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran: 36 of 99 in the tile, 196 of 980 at the top; LVS as a wiring trace, since asap7 has no deck) | `bira_tile-workload` and `bira_top-workload` runs, same record |
 
 ## Using the repository
