@@ -21,3 +21,8 @@ name = ["scan_clk*"]
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 58% utilization at 1:1.3 (84.51 x 109.89 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9300

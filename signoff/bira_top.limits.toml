@@ -72,3 +72,8 @@ min = 9.6
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 2 x 4 tiles, spine, channels and south band (193.86 x 476.55 um)
+[[goal]]
+figure = "die_area_um2"
+max = 92500
