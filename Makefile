@@ -7,6 +7,10 @@ SHELL := /bin/bash
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
+# Every stage that changes the layout runs on this many threads, whatever the machine or the command
+# line says, because placement, routing and repair give other results at other counts.
+override FLOW_THREADS := 8
+# Threads of the simulations and reports, which give the same results at any count
 NUM_CORES  ?= 8
 RTL_DIR    ?= rtl
 RTL_FILES  := $(wildcard $(RTL_DIR)/*.v)
@@ -41,7 +45,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
 	TILE_VIEWS=$(abspath $(TILE_RESULTS)) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(2)" \
 	$(3)
 
@@ -82,7 +86,7 @@ $(call stamp,$(1),$(2)): FORCE
 endef
 
 SYNTH_SETTINGS     := ^export (DESIGN|VERILOG|SYNTH|ABC|ADDER|ASAP7_USE_VT|CORNER |SDC_FILE|ADDITIONAL)
-FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE)|.*FLOORPLAN|FOOTPRINT|PDN|MACRO|.*ROUTING_LAYER)
+FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE|DIE)|.*FLOORPLAN|FOOTPRINT|PDN|MACRO|.*ROUTING_LAYER)
 PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN|SLEW_MARGIN|CAP_MARGIN)
 CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD)
 REPAIR_SETTINGS    := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD|BIRA_ECO)

@@ -27,8 +27,8 @@ signoff_run() {
 }
 
 # layouts
-step tile make --no-print-directory NUM_CORES="$cores" place-tile final-tile views-tile
-step top make --no-print-directory NUM_CORES="$cores" TOP_TILE_VIEWS="$tile_results/bira_tile_typical.lib" \
+step tile make --no-print-directory place-tile final-tile views-tile
+step top make --no-print-directory TOP_TILE_VIEWS="$tile_results/bira_tile_typical.lib" \
   place-top final-top
 
 # The committed protocol must match the chains that the layouts hold

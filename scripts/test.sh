@@ -27,10 +27,10 @@ run cases python3 -m model.gen_cases --check
 run proof scripts/prove_ack_sync.py
 
 # The tile through global placement with its checks, its views from there, and the top's
-# synthesis, beside the benches, mutants, coverage and the four-state simulation: 4 + 3 + 5 + 2 + 1 cores
+# synthesis, beside the benches, mutants, coverage and the four-state simulation: 8 + 3 + 5 + 2 + 1 threads
 tile_results=build/flow/bira_tile/results/asap7/bira_tile/base
 top_results=build/flow/bira_top/results/asap7/bira_top/base
-run flow make --no-print-directory NUM_CORES=4 TILE_ABSTRACT_SOURCE=3_3_place_gp gp-tile abstract-tile synth-top &
+run flow make --no-print-directory TILE_ABSTRACT_SOURCE=3_3_place_gp gp-tile abstract-tile synth-top &
 flow=$!
 # The count run takes about 90 s on one core, more than twice the 40 s that sign-off aims at for all
 # runs of design.json, so it runs here on the bench that bench_top has just built.

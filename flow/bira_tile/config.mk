@@ -33,8 +33,8 @@ export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 
 # Floorplan
-export BIRA_UTILIZATION = 0.58
-export BIRA_ASPECT      = 1.3
+# Die fixed at RTL freeze: 58% utilization of the synthesized area at 1:1.3
+export BIRA_DIE         = 84.510 109.890
 export BIRA_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL  = $(BIRA_FLOW)/scripts/tile_die.tcl
 export FOOTPRINT_TCL      = $(BIRA_FLOW)/scripts/tile_pins.tcl

@@ -1,4 +1,4 @@
-# Tile die from the synthesized cell area
+# Tile die and core
 
 # Dead logic goes first, as the stock floorplan step would remove it anyway.
 eliminate_dead_logic
@@ -24,17 +24,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Core area A / u, die height r times its width, margin m all round:
-#   (W - 2m) (rW - 2m) = A / u, solved for W, then the core snapped to whole sites and rows.
-set utilization $::env(BIRA_UTILIZATION)
-set aspect $::env(BIRA_ASPECT)
+# The die is fixed at RTL freeze (BIRA_DIE, width and height in um), where the synthesized area at
+# 58% utilization and 1:1.3 gave it. The core is the die less the margin all round, snapped to
+# whole sites and rows.
+lassign $::env(BIRA_DIE) die_width die_height
 set margin $::env(BIRA_CORE_MARGIN)
-set core_area [expr {$cell_area / $utilization}]
-set b [expr {2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_height [expr {$aspect * $die_width}]
-
 set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
