@@ -101,11 +101,16 @@ ROUTE_REPAIR_bira_tile ?= 0
 # The last slew, setup and hold misses are mended by an ECO on the routed wires instead
 # (route_eco.tcl), which routes only the nets whose pins changed. The top repairs hold in scan
 # shift as well, where the staggered group clocks meet at its tiles' scan ports. Each mode's ECO
-# extracts, repairs and routes the changed nets, then routes on while markers remain.
+# extracts, repairs and routes the changed nets, then routes on while markers remain. A mode that is
+# clean when its repair starts changes nothing.
 ROUTE_ECO_bira_top  ?= 1
 ROUTE_ECO_bira_tile ?= 1
 ECO_MODES_bira_top  ?= func shift
 ECO_MODES_bira_tile ?= func
+# ECO rounds run until one in which every mode is clean and changes nothing (flow/scripts/route_eco.tcl
+# writes each mode's status). A round that changes nothing while a mode is open stops make, and so
+# does a mode still open after the last round.
+ECO_ROUNDS := 4
 
 # Routing to GDS of a level: global route, detailed route with fill cells, timing repair on the
 # routed database (route_repair.tcl), final report and GDS. Each step starts from the database
@@ -136,12 +141,21 @@ else
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_route do-5_route.sdc)
 endif
 ifeq ($(ROUTE_ECO_$(1)),1)
-	for mode in $(ECO_MODES_$(1)); do \
-	  for step in extract repair route; do \
-	    $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) \
-	      RUN_LOG_NAME_STEM=5_5_route_eco_$$$${mode}_$$$$step BIRA_ECO_MODE=$$$$mode BIRA_ECO_STEP=$$$$step \
-	      BIRA_SHIFT_SDC=$(abspath constraints/$(1)/shift.sdc)) || exit 1; \
+	for round in $$$$(seq $(ECO_ROUNDS)); do \
+	  rm -f $(call results,$(1))/5_route_eco_*.status; \
+	  for mode in $(ECO_MODES_$(1)); do \
+	    for step in extract repair route; do \
+	      $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) \
+	        RUN_LOG_NAME_STEM=5_5_route_eco_$$$${round}_$$$${mode}_$$$$step BIRA_ECO_MODE=$$$$mode BIRA_ECO_STEP=$$$$step \
+	        BIRA_SHIFT_SDC=$(abspath constraints/$(1)/shift.sdc)) || exit 1; \
+	    done; \
 	  done; \
+	  cat $(call results,$(1))/5_route_eco_*.status | sed "s/^/ECO round $$$$round: /"; \
+	  awk '$$$$1 != "clean" || $$$$3 != 0 { open = 1 } END { exit open }' $(call results,$(1))/5_route_eco_*.status && break; \
+	  if awk '$$$$3 != 0 { changed = 1 } END { exit changed }' $(call results,$(1))/5_route_eco_*.status; then \
+	    echo "ECO: round $$$$round changed nothing and left a mode open"; exit 1; \
+	  fi; \
+	  if [ $$$$round = $(ECO_ROUNDS) ]; then echo "ECO: still open after $(ECO_ROUNDS) rounds"; exit 1; fi; \
 	done
 endif
 
@@ -364,6 +378,18 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 
 flat-timing:
 	scripts/flat_timing.sh --jobs $(SIGNOFF_JOBS)
+
+# Static IR drop of both levels summed for each workload and rail, at 1.25 times the power, against
+# 3%, and the drop maps of the four sign-off runs (runs/ir)
+SIGNOFF_RUNS := bira_tile-workload bira_tile-shift bira_top-workload bira_top-shift
+.PHONY: ir-budget ir-maps
+ir-budget:
+	python3 scripts/ir_budget.py
+
+ir-maps:
+	for run in $(SIGNOFF_RUNS); do \
+	  python3 scripts/ir_map.py build/signoff/$$run runs/ir/$$run.png || exit 1; \
+	done
 
 slvt:
 	python3 scripts/check_slvt.py --tile build/signoff/bira_tile-workload/layout/final.v \

@@ -41,6 +41,7 @@ step signoff_top signoff_run signoff/bira_top.toml -j "$jobs"
 step signoff_top_shift signoff_run signoff/bira_top.toml -j "$jobs" -D workload=shift -D power_mode=shift
 
 # own scripts
+step ir_budget make --no-print-directory ir-budget
 step bumps make --no-print-directory bumps
 step flat_timing scripts/flat_timing.sh --jobs "$jobs"
 step scan_sim make --no-print-directory NUM_CORES="$cores" scan-sim

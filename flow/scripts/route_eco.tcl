@@ -16,7 +16,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source [file join [file dirname [info script]] timing_view.tcl]
+set eco_scripts [file dirname [info script]]
+source [file join $eco_scripts timing_view.tcl]
 
 set step $::env(BIRA_ECO_STEP)
 set mode func
@@ -42,6 +43,37 @@ proc eco_summary {report label} {
     $::mode $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   close $out
+}
+
+# Violations of the ECO's classes in this session, written as the mode's status line, which the
+# Makefile's ECO rounds read: setup and hold below zero, slew and capacitance misses, router markers,
+# and in function the port registers further than BIRA_ECO_PORT_LATE ps from the mean arrival of all
+# of clk's registers. changed counts the cells and nets that this mode's repair changed in the round.
+proc eco_status {changed markers} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set open [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $markers > 0}]
+  set port 0.0
+  if {$::mode eq "func" && [env_var_exists_and_non_empty BIRA_ECO_PORT_LATE]} {
+    source [file join $::eco_scripts port_balance.tcl]
+    set mean [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+    foreach pin [port_register_pins] {
+      set offset [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+      set port [expr {max($port, $offset)}]
+    }
+    if {$port > $::env(BIRA_ECO_PORT_LATE)} {
+      set open 1
+    }
+  }
+  set line [format "%s changed %d setup %.1f hold %.1f slew %d capacitance %d markers %d port %.1f" \
+    [expr {$open ? "open" : "clean"}] $changed $setup $hold $slew $capacitance $markers $port]
+  set out [open $::env(RESULTS_DIR)/5_route_eco_$::mode.status w]
+  puts $out $line
+  close $out
+  puts "ECO status, $::mode: $line"
+  return $open
 }
 
 # The router's markers as its report lists them
@@ -106,6 +138,7 @@ proc eco_finish {label} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
   }
   eco_summary $::report $label
+  eco_status $::eco_changed [route_markers $::drc_report]
 }
 
 if {$step eq "route"} {
@@ -118,6 +151,9 @@ if {$step eq "route"} {
     error "the repair's route left $markers markers and BIRA_ECO_ROUTE_END_ITERATION is not set"
   }
   puts "ECO: routing on from $markers markers"
+  set status [open $::env(RESULTS_DIR)/5_route_eco_$mode.status]
+  regexp {changed (\d+)} [read $status] match ::eco_changed
+  close $status
   read_db $::env(RESULTS_DIR)/5_route.odb
   set ::clock_tree_built 1
   read_sdc $sdc
@@ -157,6 +193,20 @@ if {$mode eq "func"} {
   file delete $report
 }
 eco_summary $report before
+
+# A mode that is clean already changes nothing. The route step still routes on from the markers of
+# the last route, this mode's ECO report or else the flow's own.
+if {![file exists $drc_report]} {
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $drc_report
+}
+if {![eco_status 0 [route_markers $drc_report]]} {
+  puts "ECO: $mode is clean, nothing to repair"
+  exit
+}
+set markers_before [route_markers $drc_report]
+if {$markers_before > 0} {
+  puts "ECO: $markers_before markers before the repair"
+}
 
 # Cells and net pins before the repair
 set placed [dict create]
@@ -289,9 +339,10 @@ dict for {name net} $changed_nets {
   incr rerouted
 }
 puts "ECO: $changed cells added, resized or moved, $rerouted nets routed again"
+set eco_changed [expr {$changed + $rerouted}]
 
-file delete $drc_report
-if {$changed} {
+if {$eco_changed} {
+  file delete $drc_report
   set end_iteration ""
   if {[env_var_exists_and_non_empty BIRA_ECO_ROUTE_END_ITERATION]} {
     set end_iteration $::env(BIRA_ECO_ROUTE_END_ITERATION)
@@ -299,7 +350,7 @@ if {$changed} {
     set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
   }
   eco_route $end_iteration
-} else {
+} elseif {$markers_before == 0} {
   # Nothing was routed: an empty marker report, as the router writes for a clean route
   close [open $drc_report w]
 }
