@@ -499,14 +499,49 @@ signals, signal groups            4.2, waveform tables and signal groups in the 
 ``test_setup`` macro              1, structure of the STIL protocol file
 ``load_unload`` and ``Shift``     1 and 3.4, load_unload and shift procedures
 waveform table                    4.2, waveform tables and signal groups in the SPF
+rest levels of the scan clocks    3.2, clocks with their off state and timing
 ================================  ===================================================
 
-The four scan clocks keep their 1.25 ns offsets and 2.5 ns pulses in the
-waveform table, and each group forces its scan inputs 3.5 ns and strobes its
-scan outputs 1 ns before its own rising edge. No 5 ns vector holds the force,
-strobe and pulse of all four groups within their 2 ns port budgets, so the
-shift vector is 10 ns, half the constrained scan clock rate. The timing
-sign-off still closes shift at 5 ns.
+Shift runs one 5 ns vector a bit, the scan clock period that the timing
+sign-off closes. The waveform table keeps every group at its constrained
+edges. The vector starts 1 ns before ``scan_clk0`` rises, so group g rises at
+1 + 1.25 g ns and stays high for 2.5 ns. Each group forces its scan inputs 1 ns
+after its previous rising edge and strobes its scan outputs 1 ns before its
+next one, which is the middle of the 2 ns input and output budgets of the scan
+ports. Times are in ns from the start of the vector:
+
+=====  =====  ========================  ======  =======  ================
+group  rises  falls                     forces  strobes  data
+=====  =====  ========================  ======  =======  ================
+0      1      3.5                       2       0        one vector ahead
+1      2.25   4.75                      3.25    1.25     one vector ahead
+2      3.5    1, in the next vector     4.5     2.5      one vector ahead
+3      4.75   2.25, in the next vector  0.75    3.75     same vector
+=====  =====  ========================  ======  =======  ================
+
+For groups 0 to 2 the force point lies before the vector begins, so they force
+after their own pulse, for the edge of the next vector. To give them their
+data one vector ahead, ``load_unload`` has a preload vector with every clock at
+rest, in which these groups take their first bit. Their data in each call is
+therefore one WFC longer than the shift, and the last WFC is forced after the
+last pulse and never captured. Unload has no offset, because every group
+strobes before its own pulse. Note that the offset is carried by the force
+times in the waveform table, so a reader that places every force before the
+pulse of its own vector would take the data of groups 0 to 2 one bit off.
+
+The high phases of clocks 2 and 3 run into the next vector. These two clocks
+therefore rest high and pulse low (return to one), and their rising edges stay
+at 3.5 and 4.75 ns. ``test_setup`` raises ``test_mode`` with every clock low and
+then brings clocks 2 and 3 to rest in a vector of their own. That edge is a
+capture with ``scan_en`` low and the resets held, which the first load
+overwrites.
+
+scripts/scan_sim.py checks the protocol's timing as well as the data it
+shifts. Every vector of a ``Shift`` block must last the 5 ns scan clock
+period. No scan input may change in the 3 ns before a shift edge of its
+chain's clock, and no compared strobe may fall in the 3 ns after a rising edge
+of that clock, since the ports leave 2 ns of the 5 ns period outside the
+block.
 
 Floorplan
 ---------
@@ -559,14 +594,40 @@ its pivot lines and two completion stages, each a first-uncovered search over
 24 fails and a triangle select of up to 276 AND terms. Its coverage vectors
 and chosen fail indices are registered between the stages.
 
-**Tile.** The first synthesis counted 6,030 cells for each analyzer, 19,723
-for the engine and 3,058 for the stages and dispatch, so a tile at
-``REGIONS = 2`` is about 35,000 cells before placement. ``REGIONS = 1`` comes
-nearer the planned 24,000 cells, but with one analyzer the first record of
-every region waits a cycle for the engine's copy, and the functional workload
-then runs at 8.92 records/ns against the 9.6 required. ``REGIONS = 2`` is the
-smallest value that keeps the full rate, so it is the design's value. The run
-record "Choosing REGIONS" has the figures.
+**Tile.** The requirements put a tile at about 24,000 cells and the block at
+about 204,000. The first estimate here was an analyzer of about 2,600 cells
+(some 1,100 flops with their comparators) and an engine of about 13,000, so a
+tile of about 20,000 cells at ``REGIONS = 2``. Synthesis gave much more. The
+match flags, the two triangles and the per-entry counts make an analyzer 6,299
+cells, and the twenty units with their completion stages make the engine
+20,348, because each completion stage is a select over 276 triangle terms and
+not over 24 entries. With the stages, the dispatch and the tile's own
+registers (3,326 cells) the tile synthesizes to 36,272 cells (RTL 70d15be, flow
+report ``synth_cells_by_unit.rpt``) and places 32,331 logic cells at sign-off,
+with the clock tree and repair buffers in and fill, taps and decaps out.
+
+``REGIONS = 1`` comes nearest the requirements' figure (about 28,800 cells),
+but with one analyzer the first record of every region waits a cycle for the
+engine's copy, and the functional workload then runs at 8.92 records/ns
+against the 9.6 required. ``REGIONS = 2`` is the smallest value that keeps the
+full rate, so it is the design's value, and the planned tile is corrected to
+the measured size. The run record "Choosing REGIONS" has the figures.
+
+==========================  ============  ========  ==============  ========
+size                        requirements  estimate  corrected plan  measured
+==========================  ============  ========  ==============  ========
+analyzer, cells                           2,600     about 6,300     6,299
+engine, cells                             13,000    about 20,300    20,348
+tile, synthesized cells     24,000        20,000    about 36,000    36,272
+tile, placed logic cells    24,000        20,000    about 32,000    32,331
+top's own cells             12,000        12,000    about 11,000    10,746
+block, synthesized cells    204,000       172,000   about 300,000   300,922
+==========================  ============  ========  ==============  ========
+
+The top's own figure is its synthesized netlist without the tiles. The
+sign-off configuration's size check allows 1.5 times its planned cells, and
+its planned cells are 48,000 for the tile and 24,000 for the top, so both
+levels are well within it.
 
 **Timing.** The coverage and completion step (flag fan-out, six-flag OR,
 first-uncovered search over 24, triangle select) is the longest path. It runs

@@ -2,6 +2,7 @@
 """Scan shift simulation of the bira_top netlist, driven from its STIL test protocol."""
 
 import argparse
+import bisect
 import gzip
 import hashlib
 import os
@@ -347,8 +348,11 @@ class Expander:
         self.drives = []
         self.strobes = []
         self.contexts = []
+        self.starts = []
         self.labels = []
         self.vectors = 0
+        self.shifting = 0
+        self.shift_periods = set()
         self.observed_outputs = {chain.scan_out for chain in protocol.chains.values()}
 
     def error(self, line, message):
@@ -391,6 +395,9 @@ class Expander:
             raise self.error(line, "vector before any W statement")
         waveforms = self.protocol.tables[self.table]
         self.contexts.append((self.vectors, " ".join(self.labels)))
+        self.starts.append(self.now)
+        if self.shifting:
+            self.shift_periods.add(self.protocol.periods[self.table])
         context = len(self.contexts) - 1
         for signal in self.protocol.order:
             wfc = self.wfcs.get(signal)
@@ -475,7 +482,9 @@ class Expander:
                 empty = sorted(signal for signal, count in left.items() if not count)
                 raise self.error(statement.line, f"shift data of {', '.join(empty[:4])} ends before the rest")
             self.labels.append(f"shift {step + 1}")
+            self.shifting += 1
             self.block(statement.body, streams)
+            self.shifting -= 1
             self.labels.pop()
             step += 1
 
@@ -797,7 +806,57 @@ def shift_model(protocol, expander, chain):
     return expected
 
 
-def report(protocol, expander, observed, order, log):
+def port_timing(expander, chain, period, budget):
+    """Scan data changes inside a shift edge's setup window, and strobes before the output is valid."""
+    # The ports have the budget outside the block against a clock of this period, so data must
+    # settle period - budget before its edge, and an output is valid period - budget after one.
+    clock, scan_in, enable = chain.clock, chain.scan_in, chain.enable
+    watched = {clock, scan_in, enable, "test_mode"}
+    drives = sorted((moment, signal, value) for moment, signal, value in expander.drives if signal in watched)
+    state = {signal: None for signal in watched}
+    edges = []
+    shift_edges = []
+    changes = []
+    position = 0
+    while position < len(drives):
+        stamp = drives[position][0]
+        rising = False
+        while position < len(drives) and drives[position][0] == stamp:
+            _, signal, value = drives[position]
+            if signal == clock and value == 1 and state[clock] == 0:
+                rising = True
+            if signal == scan_in:
+                changes.append(stamp)
+            state[signal] = value
+            position += 1
+        if rising:
+            edges.append(stamp)
+            if state[enable] == 1 and state["test_mode"] != 0:
+                shift_edges.append(stamp)
+
+    window = period - budget
+    faults = []
+    for edge in shift_edges:
+        index = bisect.bisect_right(changes, edge - window)
+        if index < len(changes) and changes[index] <= edge:
+            faults.append((changes[index], f"{scan_in} changes {(edge - changes[index]) / 1000:g} ns before a shift "
+                                           f"edge of {clock}, inside its {window / 1000:g} ns setup window"))
+    for strobe in expander.strobes:
+        if strobe.signal != chain.scan_out or strobe.expected is None:
+            continue
+        index = bisect.bisect_right(edges, strobe.time - window)
+        if index < len(edges) and edges[index] <= strobe.time:
+            faults.append((strobe.time, f"{chain.scan_out} is strobed {(strobe.time - edges[index]) / 1000:g} ns after "
+                                        f"an edge of {clock}, before it is valid at {window / 1000:g} ns"))
+    return sorted(faults)
+
+
+def vector_at(expander, moment):
+    index = max(bisect.bisect_right(expander.starts, moment) - 1, 0)
+    return expander.contexts[index]
+
+
+def report(protocol, expander, observed, order, log, period, budget):
     values = {}
     for position, number in enumerate(order):
         values[number] = int(observed[position])
@@ -817,9 +876,14 @@ def report(protocol, expander, observed, order, log):
         model = shift_model(protocol, expander, chain)
         model_miss = sum(1 for number, bit in model.items() if values[number] != bit)
         first_model = min((number for number, bit in model.items() if values[number] != bit), default=None)
-        passed = stil_miss == 0 and model_miss == 0 and stil_total > 0 and len(model) >= chain.length
+        faults = port_timing(expander, chain, period, budget)
+        passed = stil_miss == 0 and model_miss == 0 and stil_total > 0 and len(model) >= chain.length and not faults
         failures += not passed
-        rows.append((chain, stil_total, stil_miss, len(model), model_miss, passed))
+        rows.append((chain, stil_total, stil_miss, len(model), model_miss, len(faults), passed))
+        if faults:
+            moment, message = faults[0]
+            vector, labels = vector_at(expander, moment)
+            log.append(f"{chain.name}: {message}, first at vector {vector} ({labels})")
         if first_stil:
             number, strobe = first_stil
             vector, labels = expander.contexts[strobe.context]
@@ -850,6 +914,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="compile jobs")
     parser.add_argument("--build-timeout", type=int, default=3600, help="seconds")
     parser.add_argument("--run-timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--clock-period", type=float, default=5.0, help="scan clock period in shift, ns")
+    parser.add_argument("--port-budget", type=float, default=2.0,
+                        help="input and output delay of the scan ports outside the block, ns")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -899,7 +966,9 @@ def main():
         if len(observed) != len(order) or set(observed) - {"0", "1"}:
             raise CheckError(f"simulation wrote {len(observed)} strobe values, expected {len(order)}")
 
-        rows, failures = report(protocol, expander, observed, order, lines)
+        period = int(round(args.clock_period * 1000))
+        budget = int(round(args.port_budget * 1000))
+        rows, failures = report(protocol, expander, observed, order, lines, period, budget)
     except CheckError as error:
         print(f"scan_sim: ERROR {error}", file=sys.stderr)
         return 2
@@ -908,15 +977,19 @@ def main():
     print(f"scan_sim: {expander.vectors} vectors, {len(expander.drives)} drive events, {len(expander.strobes)} strobes, "
           f"build {build_seconds:.0f} s, run {run_seconds:.0f} s, total {time.monotonic() - started:.0f} s")
     print(f"{'chain':<10} {'scan_in':<12} {'scan_out':<13} {'clock':<10} {'length':>6} {'inv':>3} "
-          f"{'STIL':>6} {'miss':>5} {'model':>6} {'miss':>5}  result")
-    for chain, stil_total, stil_miss, model_total, model_miss, passed in rows:
+          f"{'STIL':>6} {'miss':>5} {'model':>6} {'miss':>5} {'timing':>6}  result")
+    for chain, stil_total, stil_miss, model_total, model_miss, faults, passed in rows:
         print(f"{chain.name:<10} {chain.scan_in:<12} {chain.scan_out:<13} {chain.clock:<10} {chain.length:>6} "
-              f"{chain.inversion:>3} {stil_total:>6} {stil_miss:>5} {model_total:>6} {model_miss:>5}  "
+              f"{chain.inversion:>3} {stil_total:>6} {stil_miss:>5} {model_total:>6} {model_miss:>5} {faults:>6}  "
               f"{'pass' if passed else 'FAIL'}")
     for line in lines:
         print(f"scan_sim: {line}")
+    shift_periods = ", ".join(f"{value / 1000:g}" for value in sorted(expander.shift_periods)) or "no"
+    rate_ok = expander.shift_periods == {period}
+    print(f"scan_sim: shift vectors of {shift_periods} ns against the {period / 1000:g} ns scan clock: "
+          f"{'pass' if rate_ok else 'FAIL'}")
     print(f"scan_sim: {len(rows) - failures} of {len(rows)} chains pass")
-    return 1 if failures else 0
+    return 1 if failures or not rate_ok else 0
 
 
 if __name__ == "__main__":

@@ -45,6 +45,7 @@ step ir_budget make --no-print-directory ir-budget
 step bumps make --no-print-directory bumps
 step flat_timing scripts/flat_timing.sh --jobs "$jobs"
 step scan_sim make --no-print-directory NUM_CORES="$cores" scan-sim
+step scan_sim_offset env NUM_CORES="$cores" tests/scan/wrong_offset.sh
 step fourstate scripts/fourstate.sh
 step slvt make --no-print-directory slvt
 

@@ -26,6 +26,7 @@ run model python3 -m pytest -q -p no:cacheprovider tests/model
 run cases python3 -m model.gen_cases --check
 run proof scripts/prove_ack_sync.py
 run ir_budget tests/cases/ir_budget/run.sh
+run scan_protocol python3 -m pytest -q -p no:cacheprovider tests/scan
 
 # The tile through global placement with its checks, its views from there, and the top's
 # synthesis, beside the benches, mutants, coverage and the four-state simulation: 8 + 3 + 5 + 2 + 1 threads
@@ -55,7 +56,7 @@ wait
 
 passed=0
 failed=0
-for name in model cases proof ir_budget fourstate flow bench_top count mutants coverage bench_tile early_tile early_top; do
+for name in model cases proof ir_budget scan_protocol fourstate flow bench_top count mutants coverage bench_tile early_tile early_top; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (no status written)"
     failed=$((failed + 1))
