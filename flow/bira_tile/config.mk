@@ -72,7 +72,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export BIRA_FLOW_SDC          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(BIRA_FLOW)/scripts/cts_setup.tcl
-# Port registers balanced about their mean arrival after the tree (cts_repair.tcl, port_balance.tcl)
+# Port registers balanced about the mean arrival of all registers after the tree (cts_repair.tcl,
+# port_balance.tcl)
 export BIRA_PORT_BALANCE      = 1
 export POST_CTS_TCL           = $(BIRA_FLOW)/scripts/cts_repair.tcl
 # Leaf clusters of the stock size left 64 ps of slew at TT on 18 pins of the pair registers' gated

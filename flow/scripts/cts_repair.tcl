@@ -14,11 +14,12 @@ if {![info exists ::clock_slew_done]} {
 }
 
 # Port registers of a level that sets BIRA_PORT_BALANCE, unless its own balance ran already (the top
-# balances in tile_balance.tcl). The tile had no balance through its fifth route, where the result
-# stage's gated branches trailed the mean of its port registers by 64 ps at SS (at most 41.65).
+# balances in tile_balance.tcl). They are balanced against the mean of all of clk's registers, as
+# sign-off counts them. Balanced about their own mean, the tile's port registers sat 28 ps after
+# that mean and needed ECO rounds on the routed database to pass by 0.15 ps.
 if {[info exists ::env(BIRA_PORT_BALANCE)] && ![info exists ::port_balance_done]} {
   source [file join [file dirname [info script]] port_balance.tcl]
-  port_balance 20.0 port_balance {estimate_parasitics -placement}
+  port_balance 15.0 port_balance {estimate_parasitics -placement} all
 }
 
 # Slack on the tree before repair

@@ -46,34 +46,198 @@ proc port_register_pins {} {
   return $port_pins
 }
 
-proc port_balance {target prefix update} {
-  set port_pins [port_register_pins]
+# Against the mean of all of clk's registers (reference "all"), which is what sign-off counts, a late
+# group of port registers is moved up the tree. An ungated group gets a branch of its own: a buffer
+# of the leaf's size at the group's centre, fed from the net up the tree whose arrival puts the
+# group closest to that mean, so the upstream net takes one buffer input instead of the registers. A group behind a clock gate keeps its gate, and the gate's clock pin moves up instead.
+# The gates are ICGx1, so no buffer is ever hung on a gate's output: on the tile's input stage
+# three buffers there made the gate 64 ps slower.
+proc clock_buffer_driver {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return {}
+  }
+  set cell [get_cells -of_objects $drivers]
+  if {![string match BUF* [get_property $cell ref_name]]} {
+    return {}
+  }
+  return $cell
+}
 
-  set added 0
-  for {set round 0} {$round < 12} {incr round} {
-    set mean [mean_arrival $port_pins]
-    set early [dict create]
-    set nets [dict create]
-    foreach pin $port_pins {
-      if {[get_property $pin arrival_max_rise] < $mean - $target} {
-        set net [get_nets -of_objects $pin]
-        dict set nets [get_full_name $net] $net
-        dict lappend early [get_full_name $net] $pin
-      }
-    }
-    if {[dict size $early] == 0} {
+# The net above a pin, through clock buffers only, that brings a group stage ps behind it closest
+# to the mean
+proc branch_source {pin stage mean} {
+  set source {}
+  set best 1e9
+  set net [get_nets -of_objects $pin]
+  while {[set driver [clock_buffer_driver $net]] ne {}} {
+    set input [get_pins -of_objects $driver -filter "direction == input"]
+    set net [get_nets -of_objects $input]
+    if {[clock_buffer_driver $net] eq {}} {
       break
     }
+    set distance [expr {abs([get_property $input arrival_max_rise] + $stage - $mean)}]
+    if {$distance < $best} {
+      set source $net
+      set best $distance
+    }
+  }
+  return $source
+}
+
+# A gated group: the gate's clock pin moves up
+proc gate_move {pins mean moved_gates} {
+  upvar $moved_gates gates
+  set net [get_nets -of_objects [lindex $pins 0]]
+  while {[set driver [clock_buffer_driver $net]] ne {}} {
+    set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+  }
+  set gate [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $gate] != 1 || ![string match ICG* [get_property $gate ref_name]]} {
+    return 0
+  }
+  set gate_name [get_full_name $gate]
+  if {[dict exists $gates $gate_name]} {
+    return 0
+  }
+  set group_arrival [mean_arrival $pins]
+  set gate_clock [get_pins -of_objects $gate -filter "is_clock == 1 && direction == input"]
+  set gate_net [get_full_name [get_nets -of_objects $gate_clock]]
+  set source [branch_source $gate_clock [expr {$group_arrival - [get_property $gate_clock arrival_max_rise]}] $mean]
+  if {$source eq {}} {
+    return 0
+  }
+
+  # The pin moves in the database, and the round's buffers go in before it: an insert_buffer after
+  # this move, before the parasitics were estimated again, stopped with EST-0104 (inconsistent
+  # parasitics state).
+  set iterm [sta::sta_to_db_pin $gate_clock]
+  $iterm disconnect
+  $iterm connect [[ord::get_db_block] findNet [get_full_name $source]]
+  dict set gates $gate_name 1
+  puts [format "Port balance: %d port registers at %+.1f ps from the mean of all registers, gate %s moved from %s to %s" \
+    [llength $pins] [expr {$group_arrival - $mean}] $gate_name $gate_net [get_full_name $source]]
+  return 1
+}
+
+# An ungated group: a branch of its own. A group with no buffer above its leaf buffer is gated.
+proc port_branch {pins mean prefix index} {
+  set leaf [get_nets -of_objects [lindex $pins 0]]
+  set leaf_buffer [clock_buffer_driver $leaf]
+  if {$leaf_buffer eq {}} {
+    return 0
+  }
+  set leaf_input [get_pins -of_objects $leaf_buffer -filter "direction == input"]
+  set group_arrival [mean_arrival $pins]
+  set offset [expr {$group_arrival - $mean}]
+  set count [llength $pins]
+  set source [branch_source $leaf_input [expr {$group_arrival - [get_property $leaf_input arrival_max_rise]}] $mean]
+  if {$source eq {}} {
+    return gated
+  }
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  set leaf_name [get_full_name $leaf]
+  insert_buffer -buffer_cell [get_property $leaf_buffer ref_name] -net $leaf -load_pins $pins \
+    -location $location -buffer_name ${prefix}_branch_$index -net_name ${prefix}_branch_net_$index
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+  set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+  disconnect_pin $leaf $buffer_input
+  connect_pin $source $buffer_input
+  puts [format "Port balance: %d port registers at %+.1f ps from the mean of all registers, moved from %s to a branch on %s" \
+    $count $offset $leaf_name [get_full_name $source]]
+
+  # A leaf buffer left without loads goes, with its net.
+  set leaf [get_nets $leaf_name]
+  if {[llength [get_pins -quiet -of_objects $leaf -filter "direction == input"]] == 0} {
+    set leaf_buffer_name [get_full_name $leaf_buffer]
+    disconnect_pin [get_nets -of_objects $leaf_input] $leaf_input
+    delete_instance [get_cells $leaf_buffer_name]
+    delete_net $leaf
+  }
+  return 1
+}
+
+proc port_balance {target prefix update {reference own}} {
+  set port_pins [port_register_pins]
+  if {$reference eq "all"} {
+    set reference_pins [all_registers -clock clk -edge_triggered -clock_pins]
+  } elseif {$reference eq "own"} {
+    set reference_pins $port_pins
+  } else {
+    error "port_balance: reference is own or all, not $reference"
+  }
+
+  set added 0
+  set branches 0
+  set gates 0
+  for {set round 0} {$round < 12} {incr round} {
+    set mean [mean_arrival $reference_pins]
+    set early [dict create]
+    set late [dict create]
+    set nets [dict create]
+    foreach pin $port_pins {
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set net [get_nets -of_objects $pin]
+      if {$offset < -$target} {
+        dict set nets [get_full_name $net] $net
+        dict lappend early [get_full_name $net] $pin
+      } elseif {$offset > $target && $reference eq "all"} {
+        dict lappend late [get_full_name $net] $pin
+      }
+    }
+    if {[dict size $early] == 0 && [dict size $late] == 0} {
+      break
+    }
+    set changed 0
+    set gated {}
+    dict for {name pins} $late {
+      set result [port_branch $pins $mean $prefix $branches]
+      if {$result eq "gated"} {
+        lappend gated $pins
+      } elseif {$result} {
+        incr branches
+        incr changed
+      }
+    }
     dict for {name pins} $early {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [dict get $nets $name] -load_pins $pins \
+      set net [dict get $nets $name]
+      # Against all registers the buffer goes ahead of the leaf buffer, where its one load keeps
+      # the step to about 15 ps at SS. On the leaf itself it drove the whole group and added 35 ps,
+      # which overshot the window and moved the group up again.
+      set leaf_buffer [clock_buffer_driver $net]
+      if {$reference eq "all" && $leaf_buffer ne {}} {
+        set pins [get_pins -of_objects $leaf_buffer -filter "direction == input"]
+        set net [get_nets -of_objects $pins]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pins \
         -buffer_name ${prefix}_port_$added -net_name ${prefix}_port_net_$added
       incr added
+      incr changed
+    }
+    set moved_gates [dict create]
+    foreach pins $gated {
+      if {[gate_move $pins $mean moved_gates]} {
+        incr gates
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
     }
     eval $update
     sta::delays_invalid
   }
 
-  set mean [mean_arrival $port_pins]
+  set mean [mean_arrival $reference_pins]
   set spread_low 0.0
   set spread_high 0.0
   foreach pin $port_pins {
@@ -81,8 +245,9 @@ proc port_balance {target prefix update} {
     set spread_low [expr {min($spread_low, $offset)}]
     set spread_high [expr {max($spread_high, $offset)}]
   }
-  puts [format "Port balance: %d port registers of clk, %.1f to %+.1f ps about their mean, %d buffers" \
-    [llength $port_pins] $spread_low $spread_high $added]
+  set about [expr {$reference eq "all" ? "the mean of all registers" : "their mean"}]
+  puts [format "Port balance: %d port registers of clk, %.1f to %+.1f ps about %s, %d buffers, %d branches, %d gates moved" \
+    [llength $port_pins] $spread_low $spread_high $about $added $branches $gates]
   set ::port_balance_done 1
 }
 
