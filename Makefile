@@ -400,6 +400,9 @@ slvt:
 signoff:
 	scripts/signoff.sh
 
+# Hand-off views of both levels (build/views)
+include flow/views.mk
+
 .PHONY: place
 place: place-tile place-top
 

@@ -16,8 +16,10 @@ usage: scripts/flat_timing.sh [options]
   --out DIR             default build/flat_timing
   --paths N             worst endpoints listed per path group, default 10
   --jobs N              sessions at once, default 2
+  --timeout S           seconds a session may take, default 7200
   --ideal-clocks        development only: ideal clocks, for netlists without a clock tree
   --no-spef             development only: no parasitics
+  --summary-only        judge the reports already in the output folder again, without running sta
 EOF
   exit 2
 }
@@ -32,8 +34,10 @@ corners="slow fast"
 out=build/flat_timing
 paths=10
 jobs=2
+timeout=7200
 ideal=0
 no_spef=0
+summary_only=0
 while [ $# -gt 0 ]; do
   case $1 in
     --tile-netlist) tile_netlist=$2; shift 2 ;;
@@ -46,15 +50,21 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --paths) paths=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --timeout) timeout=$2; shift 2 ;;
     --ideal-clocks) ideal=1; shift ;;
     --no-spef) no_spef=1; shift ;;
+    --summary-only) summary_only=1; shift ;;
     *) usage ;;
   esac
 done
 
-command -v sta >/dev/null || { echo "FAIL flat timing: sta not found"; exit 1; }
-rm -rf "$out"
-mkdir -p "$out/liberty"
+for tool in sta timeout; do
+  command -v $tool >/dev/null || { echo "FAIL flat timing: $tool not found"; exit 1; }
+done
+if [ "$summary_only" = 0 ]; then
+  rm -rf "$out"
+  mkdir -p "$out/liberty"
+fi
 
 # Liberty lists of the platform's WC and BC NLDM sets, for the three flavours the flow uses
 # The ICG timing arcs carry a when condition on ENA and SE, under which OpenSTA passes no edge
@@ -81,7 +91,7 @@ declare -A process=([slow]=SS [fast]=FF)
 declare -A liberty
 for corner in $corners; do
   [ -n "${process[$corner]:-}" ] || usage
-  liberty[$corner]=$(libraries "${process[$corner]}")
+  [ "$summary_only" = 1 ] || liberty[$corner]=$(libraries "${process[$corner]}")
 done
 
 # session MODE CORNER
@@ -92,25 +102,33 @@ session() {
   FLAT_TILE_NETLIST=$tile_netlist FLAT_TOP_NETLIST=$top_netlist FLAT_SDC=$sdc_dir/$mode.sdc \
   FLAT_TILE_SPEF=$tile_spef/${process[$corner]}.spef FLAT_TOP_SPEF=$top_spef/${process[$corner]}.spef \
   FLAT_REPORT=$out/${mode}_$corner.rpt \
-    timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl >"$out/${mode}_$corner.log" 2>&1
+    timeout "$timeout" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl >"$out/${mode}_$corner.log" 2>&1
   echo $? >"$out/${mode}_$corner.status"
 }
 
 start=$SECONDS
-for mode in $modes; do
-  for corner in $corners; do
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-      wait -n
+if [ "$summary_only" = 0 ]; then
+  for mode in $modes; do
+    for corner in $corners; do
+      while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+      done
+      session "$mode" "$corner" &
     done
-    session "$mode" "$corner" &
   done
-done
-wait
+  wait
+fi
 
 # Summary
-# A session passes only with a RESULT line whose four figures parse and no slack below zero.
+# A session passes only with a RESULT line whose six figures parse, no slack below zero, every
+# section of the report present, exit status 0 and no line in its log other than the known
+# warning below.
 summary=$out/summary.rpt
 failed=0
+sections=("Port reference" "Slack" "Worst setup endpoints" "Worst setup paths from top inputs"
+  "Worst setup paths to top outputs" "Worst hold endpoints" "Worst hold paths from top inputs"
+  "Worst hold paths to top outputs")
+known='^Warning 1010: No common period was found between clocks clk and apb_pclk\.$'
 {
   echo "Flat timing of bira_top with eight bira_tile copies ($((SECONDS - start)) s)"
   if [ "$ideal" = 1 ]; then
@@ -119,36 +137,52 @@ failed=0
   if [ "$no_spef" = 1 ]; then
     echo "DEVELOPMENT RUN: no parasitics. Not a sign-off result."
   fi
+  echo "Port budgets count from the mean clock arrival at the top's own registers."
   echo
-  printf '%-8s %-6s %12s %12s %12s %12s  %s\n' mode corner setup_wns setup_tns hold_wns hold_tns verdict
+  printf '%-8s %-6s %10s %10s %10s %10s %11s %11s  %s\n' mode corner setup_wns setup_tns hold_wns hold_tns \
+    setup_ports hold_ports verdict
 } >"$summary"
 for mode in $modes; do
   for corner in $corners; do
     report=$out/${mode}_$corner.rpt
+    log=$out/${mode}_$corner.log
     line=$(grep '^RESULT ' "$report" 2>/dev/null | tail -1)
     number='-?[0-9]+(\.[0-9]+)?'
-    pattern="^RESULT $mode $corner setup_wns=($number) setup_tns=($number) hold_wns=($number) hold_tns=($number) (PASS|FAIL)$"
+    pattern="^RESULT $mode $corner setup_wns=($number) setup_tns=($number) hold_wns=($number) hold_tns=($number)"
+    pattern+=" setup_ports=($number) hold_ports=($number) (PASS|FAIL)$"
     if [[ $line =~ $pattern ]]; then
-      setup_wns=${BASH_REMATCH[1]}
-      setup_tns=${BASH_REMATCH[3]}
-      hold_wns=${BASH_REMATCH[5]}
-      hold_tns=${BASH_REMATCH[7]}
-      verdict=${BASH_REMATCH[9]}
-      if awk -v s="$setup_wns" -v h="$hold_wns" 'BEGIN { exit !(s < 0 || h < 0) }'; then
+      figures=("${BASH_REMATCH[1]}" "${BASH_REMATCH[3]}" "${BASH_REMATCH[5]}" "${BASH_REMATCH[7]}"
+        "${BASH_REMATCH[9]}" "${BASH_REMATCH[11]}")
+      verdict=${BASH_REMATCH[13]}
+      if awk -v s="${figures[0]}" -v h="${figures[2]}" 'BEGIN { exit !(s < 0 || h < 0) }'; then
         verdict=FAIL
+      fi
+      for section in "${sections[@]}"; do
+        if [ "$verdict" = PASS ] && ! grep -qx "$section" "$report"; then
+          verdict="ERROR no section '$section' in $report"
+        fi
+      done
+      stray=$(grep -v -E "$known" "$log" 2>/dev/null | head -1)
+      if [ "$verdict" = PASS ] && { [ ! -f "$log" ] || [ -n "$stray" ]; }; then
+        verdict="ERROR unexpected line in $log: ${stray:-no log}"
       fi
       status=$(cat "$out/${mode}_$corner.status" 2>/dev/null)
       if [ "$verdict" = PASS ] && [ "$status" != 0 ]; then
         verdict="ERROR sta exited with status ${status:-unknown}"
       fi
     else
-      setup_wns=- setup_tns=- hold_wns=- hold_tns=-
+      figures=(- - - - - -)
+      status=$(cat "$out/${mode}_$corner.status" 2>/dev/null)
       reason=$(sed -n 's/^ERROR: //p' "$report" 2>/dev/null | head -1)
-      verdict="ERROR ${reason:-no result line, see $out/${mode}_$corner.log}"
+      if [ -z "$reason" ] && [ -n "$line" ]; then
+        reason="unparsed line '$line'"
+      elif [ -z "$reason" ] && [ "$status" = 124 ]; then
+        reason="timed out (status 124)"
+      fi
+      verdict="ERROR ${reason:-no result line (status ${status:-unknown}), see $log}"
     fi
     [ "$verdict" = PASS ] || failed=1
-    printf '%-8s %-6s %12s %12s %12s %12s  %s\n' "$mode" "$corner" \
-      "$setup_wns" "$setup_tns" "$hold_wns" "$hold_tns" "$verdict" >>"$summary"
+    printf '%-8s %-6s %10s %10s %10s %10s %11s %11s  %s\n' "$mode" "$corner" "${figures[@]}" "$verdict" >>"$summary"
   done
 done
 echo >>"$summary"

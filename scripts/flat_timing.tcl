@@ -142,8 +142,68 @@ if {$no_spef} {
 if {!$ideal} {
   set ::clock_tree_built 1
 }
+
+# Port budgets
+# The SDCs count their port budgets from at_mean_arrival, which flat would average over the tiles'
+# registers too. The top's sign-off reads the tiles as macros, so its mean covers the top's own
+# registers alone. Once the SDC has sourced the helper, at_mean_arrival is replaced by one that
+# measures the clock the same way and then keeps only the registers placed in the top itself.
+proc own_arrivals {clock} {
+  if {![info exists ::own_arrivals($clock)]} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set own [dict filter $pins script {pin corners} {expr {[[$pin instance] parent] eq $::top}}]
+    set times {}
+    dict for {pin corners} $own {
+      dict for {corner time} $corners { dict lappend times $corner $time }
+    }
+    set own_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set ::own_arrivals($clock) [list $name $own $own_means [dict size $pins] $means]
+  }
+  return $::own_arrivals($clock)
+}
+
+proc own_reference {clock} {
+  lassign [own_arrivals $clock] name pins means
+  if {![dict size $means]} {
+    dict set ::references $name {}
+    return [list -clock $name]
+  }
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin [lindex [dict get $rising $name] 1]]
+  }
+  if {![llength $ranked]} {
+    give_up "$name reaches every register of the top inverted, so no reference pin can be chosen"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin arrival
+  dict set ::references $name [list $label $arrival]
+  return [list -clock $name -reference_pin $pin]
+}
+
+proc replace_helper {args} {
+  if {[info commands ::clock_arrival::measure] eq ""} return
+  proc ::at_mean_arrival {clock} { own_reference $clock }
+  proc ::mean_clock_arrival {clock {corner ""}} {
+    lassign [own_arrivals $clock] name pins means
+    if {![dict size $means]} { return 0.0 }
+    return [sta::time_sta_ui [lindex $means 1]]
+  }
+}
+
+set ::references [dict create]
+trace add execution source leave replace_helper
 if {[catch {source $::env(FLAT_SDC)} message]} {
   give_up "cannot source $::env(FLAT_SDC): $message"
+}
+trace remove execution source leave replace_helper
+if {[info commands ::clock_arrival::measure] ne "" && [string first own_reference [info body ::at_mean_arrival]] < 0} {
+  give_up "at_mean_arrival was not replaced, so the port budgets would count from the tiles' registers"
 }
 if {!$ideal} {
   set_propagated_clock [all_clocks]
@@ -151,22 +211,37 @@ if {!$ideal} {
 note "clocks         [lsort [lmap clock [all_clocks] {get_full_name $clock}]], [expr {$ideal ? {ideal} : {propagated}}]"
 note ""
 
+note "Port reference"
+note [format "%-10s %9s %9s %11s %11s %11s  %s" clock registers top "mean (ps)" "top (ps)" "pin (ps)" "reference pin"]
+foreach name [lsort [array names ::own_arrivals]] {
+  lassign $::own_arrivals($name) clock pins means all all_means
+  set text [format "%-10s %9d %9d" $clock $all [dict size $pins]]
+  foreach values [list $all_means $means] {
+    append text [format " %11s" [expr {[dict size $values] ? [format %.1f [sta::time_sta_ui [lindex $values 1]]] : "-"}]]
+  }
+  set chosen [expr {[dict exists $::references $clock] ? [dict get $::references $clock] : {}}]
+  if {[llength $chosen]} {
+    lassign $chosen label arrival
+    append text [format " %11.1f  %s" [sta::time_sta_ui $arrival] $label]
+  } else {
+    append text [format " %11s  %s" - "none, ideal edge"]
+  }
+  note $text
+}
+note ""
+
 # Slack
-# The verdict covers the paths between registers, those through the tiles' ports included. Paths
-# from and to the top's ports are listed apart: their budgets count from the mean clock arrival of
-# the registers, and flat, that mean takes in the tiles' registers, which the top's sign-off leaves
-# out. The top's sign-off times those paths against its own mean.
+# The verdict covers every constrained path: between registers, those through the tiles' ports
+# included, from the top's inputs and to its outputs.
 proc slacks {side args} {
   set worst ""
-  set total 0.0
   foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 \
       -sort_by_slack {*}$args] {
     if {[string first / [get_full_name [get_property $path endpoint]]] < 0} continue
     set value [get_property $path slack]
     if {$worst eq "" || $value < $worst} { set worst $value }
-    if {$value < 0} { set total [expr {$total + $value}] }
   }
-  return [list $worst $total]
+  return [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
 }
 
 proc worst {side args} {
@@ -181,18 +256,27 @@ proc worst {side args} {
 set clock_pins [all_registers -clock_pins]
 set failed 0
 set summary {}
+note "Slack"
 note [format "%-44s %10s %12s" "" "worst (ps)" "TNS (ps)"]
 foreach {check side} {setup max hold min} {
-  lassign [slacks $side -from $clock_pins] worst total
-  if {$worst eq "" || ![string is double -strict $worst] || abs($worst) > 1e20} {
-    give_up "no constrained $check path between registers in mode $mode"
+  set all [worst $side]
+  if {![string is double -strict $all] || abs($all) > 1e20} {
+    give_up "no constrained $check path in mode $mode"
   }
-  if {$worst < 0} { set failed 1 }
-  lappend summary $check [format %.1f $worst] [format %.1f $total]
-  note [format "%-44s %10.1f %12.1f" "$check, from registers to registers" $worst $total]
-  foreach {label ports} [list "from top inputs" [list -from [all_inputs]] "to top outputs" [list -to [all_outputs]]] {
-    note [format "%-44s %10s" "$check, $label (not judged)" [worst $side {*}$ports]]
+  set total [format %.1f [total_negative_slack -$side]]
+  note [format "%-44s %10.1f %12.1f" "$check, every path" $all $total]
+  set ports {}
+  foreach {label filter} [list "between registers" [list -from $clock_pins] \
+      "from top inputs" [list -from [all_inputs]] "to top outputs" [list -to [all_outputs]]] {
+    set value [expr {$label eq "between registers" ? [slacks $side {*}$filter] : [worst $side {*}$filter]}]
+    note [format "%-44s %10s" "$check, $label" $value]
+    if {$label ne "between registers" && $value ne "-"} { lappend ports $value }
   }
+  if {![llength $ports]} {
+    give_up "no constrained $check path at the top's ports in mode $mode"
+  }
+  if {$all < 0} { set failed 1 }
+  lappend summary $check $all $total [tcl::mathfunc::min {*}$ports]
 }
 note ""
 
@@ -219,9 +303,20 @@ foreach {check side} {setup max hold min} {
   note "Worst $check path through tile ports"
   report_checks -path_delay $side -through $boundary -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 >> $report
+  note "Worst $check paths from top inputs"
+  report_checks -path_delay $side -from [all_inputs] -group_path_count $path_count -endpoint_path_count 1 \
+    -format end -digits 1 >> $report
+  report_checks -path_delay $side -from [all_inputs] -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $report
+  note "Worst $check paths to top outputs"
+  report_checks -path_delay $side -to [all_outputs] -group_path_count $path_count -endpoint_path_count 1 \
+    -format end -digits 1 >> $report
+  report_checks -path_delay $side -to [all_outputs] -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $report
 }
 
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
-lassign $summary - setup_wns setup_tns - hold_wns hold_tns
-note "RESULT $mode $corner setup_wns=$setup_wns setup_tns=$setup_tns hold_wns=$hold_wns hold_tns=$hold_tns $verdict"
+lassign $summary - setup_wns setup_tns setup_ports - hold_wns hold_tns hold_ports
+note "RESULT $mode $corner setup_wns=$setup_wns setup_tns=$setup_tns hold_wns=$hold_wns hold_tns=$hold_tns\
+ setup_ports=$setup_ports hold_ports=$hold_ports $verdict"
 exit $failed

@@ -30,6 +30,7 @@ signoff_run() {
 step tile make --no-print-directory place-tile final-tile views-tile
 step top make --no-print-directory TOP_TILE_VIEWS="$tile_results/bira_tile_typical.lib" \
   place-top final-top
+step views make --no-print-directory views
 
 # The committed protocol must match the chains that the layouts hold
 step stil bash -c 'make --no-print-directory stil && git diff --exit-code dft/bira_top.stil'
