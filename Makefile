@@ -251,7 +251,7 @@ TOP_SDC     := $(addprefix constraints/bira_top/,func.sdc shift.sdc capture.sdc)
 
 $(eval $(call stage_stamp,bira_top,synth,constraints/bira_top/flow.sdc constraints/bira_top/func.sdc,$(SYNTH_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,floorplan,$(addprefix flow/scripts/,top_die.tcl top_pins.tcl top_tiles.tcl scan_swap.tcl top_pdn.tcl),$(FLOORPLAN_SETTINGS)))
-$(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) flow/scripts/top_release_regions.tcl,$(PLACE_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) $(addprefix flow/scripts/,top_release_regions.tcl top_region_cells.tcl top_place_repair.tcl),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,cts,$(TOP_CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(REPAIR_SETTINGS)))

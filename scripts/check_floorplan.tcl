@@ -77,6 +77,55 @@ proc check_edge {block edge pins} {
   }
 }
 
+# Bounding boxes of ports, in database units
+proc pin_boxes {block names} {
+  set boxes {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { fail "pin $name: no such port"; continue }
+    set box [pin_box $bterm]
+    if {$box eq {}} { fail "pin $name: not placed"; continue }
+    lappend boxes [lrange $box 0 3]
+  }
+  return $boxes
+}
+
+# Farthest cell of a unit from the box around its pins, as distance in um, name and cell count
+proc unit_distance {block boxes prefixes} {
+  if {![llength $boxes]} { return [list 0.0 {} 0] }
+  lassign [lindex $boxes 0] x0 y0 x1 y1
+  foreach box $boxes {
+    set x0 [expr {min($x0, [lindex $box 0])}]
+    set y0 [expr {min($y0, [lindex $box 1])}]
+    set x1 [expr {max($x1, [lindex $box 2])}]
+    set y1 [expr {max($y1, [lindex $box 3])}]
+  }
+  set worst 0.0
+  set farthest {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} { set member 1; break }
+    }
+    if {!$member} continue
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [regexp {/[a-z_]+[0-9]+$} $name]} continue
+    incr cells
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    set distance [microns $block [expr {$dx + $dy}]]
+    if {$distance > $worst} {
+      set worst $distance
+      set farthest $name
+    }
+  }
+  return [list $worst $farthest $cells]
+}
+
 # Chains traced in the netlist from scan_in[k] to scan_out[k], through buffers
 proc trace_chain {block k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
@@ -236,6 +285,46 @@ switch $level {
     set west [lindex [dict get $columns 0] 0]
     set east [lindex [dict get $columns 1] 0]
     if {[$west xMax] >= [$east xMin]} { fail "the lane 0 to 3 column is not west of the lane 4 to 7 column" }
+
+    # Outline
+    lassign $::env(BIRA_FLOORPLAN_DIE) outline_width outline_height
+    if {$width > $outline_width + 1e-3 || $height > $outline_height + 1e-3} {
+      fail [format "die %.3f x %.3f um, outside the %.3f x %.3f um outline" $width $height $outline_width $outline_height]
+    }
+
+    # Units at their data: each port stage over its lane's pins, the output stage over the result
+    # pins, each result buffer beside its tile's result pins (distance in x plus y from the pins'
+    # box).
+    # Buffers that placement and repair put on the wires between stages are left out, since they
+    # belong to the wire.
+    set lanes {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set names [concat [bus_bits fail_data [expr {24 * $lane}] [expr {24 * $lane + 23}]] "fail_valid\[$lane\]" "fail_ready\[$lane\]"]
+      lappend lanes "port stage $lane" [pin_boxes $placed $names] 10.0 [list "u_lane_pipe$lane/u_port_stage/" "u_lane_pipe$lane/_"]
+    }
+    set names [concat res_valid res_ready [bus_bits res_lane 0 2] [bus_bits res_data 0 63]]
+    lappend lanes "output stage" [pin_boxes $placed $names] 10.0 [list "u_result_arbiter/u_output_stage/"]
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set tile [$placed findInst "u_tile$lane"]
+      if {$tile eq "NULL"} continue
+      set boxes {}
+      foreach iterm [$tile getITerms] {
+        if {[string match {res_*} [[$iterm getMTerm] getName]]} {
+          set box [$iterm getBBox]
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend lanes "result buffer $lane" $boxes 15.0 [list "u_result_buffer$lane/"]
+    }
+    foreach {unit boxes limit prefixes} $lanes {
+      lassign [unit_distance $placed $boxes $prefixes] distance farthest cells
+      puts [format "%s: %d cells, farthest %.1f um from its pins (%s)" $unit $cells $distance $farthest]
+      if {$cells == 0} {
+        fail "$unit: no cells"
+      } elseif {$distance > $limit} {
+        fail [format "%s: %s %.1f um from its pins, at most %.1f" $unit $farthest $distance $limit]
+      }
+    }
 
     if {$::env(MAX_ROUTING_LAYER) ne "M7"} { fail "routing: MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), M7 planned" }
     check_chains $placed {16 17}

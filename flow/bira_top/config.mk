@@ -37,9 +37,15 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE     =
 
 # Floorplan
+# The outline is fixed from RTL freeze. top_die.tcl gives the spine and the band what is left of it
+# once the tiles, the channels and the margins are placed (see there).
+export BIRA_FLOORPLAN_DIE = 193.86 476.55
+# Margin as in the tile. The channels carry neither cells nor wires, since every tile pin faces the
+# spine, so they are kept to 8 rows and the rest of the height goes to the band.
+export BIRA_CORE_MARGIN = 1.08
+export BIRA_TILE_GAP    = 2.16
+# The band's cells at most at this utilization
 export BIRA_UTILIZATION = 0.50
-export BIRA_CORE_MARGIN = 2.16
-export BIRA_TILE_GAP    = 8.64
 export PRE_FLOORPLAN_TCL  = $(BIRA_FLOW)/scripts/top_die.tcl
 export FOOTPRINT_TCL      = $(BIRA_FLOW)/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(BIRA_FLOW)/scripts/top_tiles.tcl
@@ -48,7 +54,7 @@ export MACRO_PLACE_HALO   = 1 1
 # Rows stop half a gap from each tile's north and south edges, so the channels between the tiles
 # of a column hold no cells. The spine keeps its rows to within 1 um of the tiles.
 export MACRO_ROWS_HALO_X  = 1
-export MACRO_ROWS_HALO_Y  = 4.32
+export MACRO_ROWS_HALO_Y  = 1.08
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -60,18 +66,22 @@ export BIRA_SCAN_CHAINS = 16 17
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
 
 # Placement
-export PLACE_DENSITY_LB_ADDON = 0.10
+# The band's units and the spine's stages are placed in regions of their own (top_tiles.tcl), whose
+# cells leave the free ones a density bound of 5%. The addon keeps the free cells at the 25% of
+# the placements before the regions.
+export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Slew and capacitance repaired with 10% to spare: one pin of the fourth route ended at 24.0 fF
 # (at most 23.04) after the repair on the routed wires.
 export SLEW_MARGIN            = 10
 export CAP_MARGIN             = 10
-export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/top_release_regions.tcl
-export POST_RESIZE_TCL        = $(BIRA_FLOW)/scripts/place_repair.tcl
+export PRE_RESIZE_TCL         = $(BIRA_FLOW)/scripts/scan_enable_net.tcl
+export POST_RESIZE_TCL        = $(BIRA_FLOW)/scripts/top_place_repair.tcl
 # Global placement leaves a few cells over the tiles; legalization may carry them a tile's width.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {90 30}
-export POST_DETAIL_PLACE_TCL  = $(BIRA_FLOW)/scripts/supply_connect.tcl
+export PRE_DETAIL_PLACE_TCL   = $(BIRA_FLOW)/scripts/top_region_cells.tcl
+export POST_DETAIL_PLACE_TCL  = $(BIRA_FLOW)/scripts/top_release_regions.tcl
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

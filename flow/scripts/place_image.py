@@ -28,6 +28,19 @@ with open(boxes_path) as boxes:
         else:
             shapes.insert(db.Box(x1, y1, x2, y2))
 
+# Legend beside the die, one swatch a unit
+die_box = top.bbox()
+step = die_box.height() // 40
+legend_x = die_box.right + step
+legend_layer = layout.layer(len(layers) + 1, 0)
+names = [unit for unit in layers if unit not in ("die", "pin")]
+for row, unit in enumerate(names):
+    y = die_box.top - (row + 1) * step
+    top.shapes(layers[unit][1]).insert(db.Box(legend_x, y, legend_x + step // 2, y + step // 2))
+    label = "tile" if unit == "block" else unit.rstrip("*")
+    top.shapes(legend_layer).insert(db.Text(label, db.Trans(legend_x + step * 3 // 4, y)))
+top.shapes(legend_layer).insert(db.Box(legend_x + step * 8, die_box.bottom, legend_x + step * 8 + 1, die_box.bottom + 1))
+
 view = lay.LayoutView()
 index = view.show_layout(layout, False)
 view.clear_layers()
@@ -38,8 +51,17 @@ for unit, (number, _layer) in layers.items():
     node.source = f"{number}/0@{index + 1}"
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 1
+    node.dither_pattern = 1 if unit in FIXED_COLOURS and unit != "other" else 0
     view.insert_layer(view.end_layers(), node)
+legend = lay.LayerPropertiesNode()
+legend.source = f"{len(layers) + 1}/0@{index + 1}"
+legend.frame_color = 0x000000
+legend.fill_color = 0x000000
+view.insert_layer(view.end_layers(), legend)
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#000000")
+view.set_config("text-font", "0")
+view.set_config("default-text-size", str(step * 0.6 * layout.dbu))
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()

@@ -1,7 +1,7 @@
-# Port stage regions end with global placement
-# The detailed placer's improvement moved a few region cells out and then failed its own region
-# check (DPL-0008), so the regions guide the global placer only, and legalization keeps the cells
-# within a few sites of where it put them.
+# Regions end with detailed placement
+# The clock tree and the repairs after it legalize their own cells, which the regions would keep
+# out of the band, so the legal placement keeps the units where the regions put them and the
+# regions themselves go.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
@@ -10,4 +10,4 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source [file join [file dirname [info script]] scan_enable_net.tcl]
+source [file join [file dirname [info script]] supply_connect.tcl]
