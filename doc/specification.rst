@@ -559,12 +559,26 @@ the tile's router markers at the M3 pads of their via stacks down to M2.
 The top is a two-column, four-row array of tiles with a vertical spine between
 the columns. West column tiles are placed R0 and east column tiles MY, so both
 pin edges face the spine. Lanes 0 to 3 are the west column from south to north
-and lanes 4 to 7 the east column. Tiles in a column are 8 to 10 um apart. A band
-along the south edge holds the lane port stages, the arbiter and output
-register, the counters, and the APB block at its west end. Each lane's port
-stage and the output stage are held in a region of the band over their own
-pins, 8 um deep, since the placer otherwise drew them toward the tiles and
-their outputs then crossed the die within the cycle.
+and lanes 4 to 7 the east column. The outline is fixed from RTL freeze at
+193.86 by 476.55 um (92,384 um2), with a core margin of 1.08 um as in the
+tile. Every tile pin faces the spine, so the channels between the tiles of a
+column carry neither cells nor wires, and they are 2.16 um (8 rows). The spine
+is then 22.68 um wide, about 55% of the M3, M5 and M7 tracks that the 808 tile
+pins need, and the band along the south edge 27.27 um deep (101 rows).
+
+Every unit of the top is placed in a region by its data, through detailed
+placement. Each lane's port stage sits over its own pins (14 rows deep), and
+the output stage over the result pins. Each lane's spine stage and each result
+buffer sit against their tile's pins in the spine, and the arbiter's grant
+logic in the middle of the spine, since a grant loop over the result pins
+crossed the spine twice within the cycle. The APB block is at the band's west
+end above lane 0's port stage, and the counters fill the band's middle above
+the port stages. Each region is sized at 45% utilization, because the placer
+spreads a region's cells over all of it. The regions are removed after
+detailed placement, so that the clock tree and the repairs after it place
+their own cells freely. The floorplan check holds the port and output stages
+within 10 um of their pins and the result buffers within 15 um of their tile's
+pins.
 
 =====  ==================================================================
 edge   pins, in order

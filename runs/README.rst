@@ -357,6 +357,54 @@ taps and fill.
      - n/a
      - n/a
      - "Surviving mutants of the top"
+   * - tile-port-skew-1
+     - cf8d088
+     - bira_tile
+     - tree and global route in a scratch run from the working build's placement, 3 threads
+     - -19.6 (global route)
+     - -781.5
+     - +2.4
+     - not read
+     - not routed
+     - not read
+     - not read
+     - "Port skew of the tile at the clock tree"
+   * - flat-timing-1
+     - 4e92dd5
+     - bira_top with 8 tiles
+     - flat timing on the sign-off netlists and SPEF of tile-eco-3 and top-eco-2-final, every mode at SS and FF, ports judged
+     - +0.2 (func SS, ``res_data[56]``)
+     - 0.0
+     - +4.7 (func FF, ``fail_valid[5]``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - "Flat timing of the top's ports"
+   * - top-floorplan-1
+     - 82dd608
+     - bira_top
+     - detailed placement at the fixed outline, checks, global route on the placement (scratch, routed tile's views)
+     - -114.5 (tile pins, ideal clocks), -1.9 (top)
+     - -906.7
+     - not read
+     - 159 (spine's foot)
+     - not run
+     - not read
+     - not read
+     - "The top at its fixed outline"
+   * - closure-tile-1
+     - 405d54a to cf8d088
+     - bira_tile
+     - make from a clean clone on 8 threads: detailed route, first ECO round
+     - -49.6 after route, +5.06 after the ECO's repair
+     - not read
+     - +3.3 after route, +5.49 after repair
+     - 0 at global route
+     - 154 after detailed route
+     - not read
+     - not read
+     - "Closure from a clean checkout: the tile"
 
 The bench figures of commits c598f6d and 216f5af are 9.6038 fails/ns on the
 workload run and a latency of 9 cycles in every uncontended result. The tile's
@@ -393,3 +441,14 @@ The tile's third ECO round, which closed its port skew, and both levels'
 SIGNOFF PASS runs: "Port skew of the tile: a third ECO round" (route-9.rst),
 and every row of runs/signoff.csv, from whole runs of both levels in both
 workloads.
+This pass: the tile's port registers balanced in the tree step, "Port skew of
+the tile at the clock tree" (tile-port-skew-1.rst); the STIL at the 5 ns scan
+clock, "Scan shift at the 5 ns scan clock" (scan-sim-2.rst); flat timing with
+the top's ports judged, "Flat timing of the top's ports" (flat-timing-1.rst);
+the summed IR drop of both levels with drop maps, "Static IR drop of both
+levels" (ir-reports.rst), from the whole sign-off runs of the record "Port
+skew of the tile: a third ECO round"; the top at its fixed outline, "The top
+at its fixed outline" (top-floorplan-1.rst); the row count survivors, "Row
+count survivors of the top: toward a proof" (mutants-2.rst); and the tile
+rebuilt by make from a clean clone, "Closure from a clean checkout: the tile"
+(closure-1.rst).

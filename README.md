@@ -10,35 +10,50 @@ closed region exhaustively with twenty coverage units. The top, `bira_top`,
 holds eight tiles, the lane pipes, result buffers and arbiter, an APB4
 register port and test control.
 
-![bira_top after routing](runs/pictures/bira_top_route.png)
+![bira_top placed at its fixed outline](runs/pictures/bira_top_place.png)
 
-The picture shows `bira_top` after its sixth route and second ECO round
-(record "ECO routes of both levels" in runs/), from the flow's final report made
-again with the tile's third ECO round (record "Port skew of the tile: a third
-ECO round"): eight tiles in two columns and the top's logic in the spine and
-the south band, with no router marker left. The routed tile is
-runs/pictures/bira_tile_route.png from the tile's third ECO round (same record),
-the placed tile runs/bira_tile_place.png and the placed top
-runs/pictures/bira_top_place.png.
+The picture shows `bira_top` placed at its fixed outline of 193.86 by 476.55 um
+(record "The top at its fixed outline"), with the units of the top in colours:
+the port stages over their pins and the counters and APB block in the south
+band, the result buffers and spine stages against their tiles, and the
+arbiter's grant logic in the middle of the spine. It is a placement from a
+scratch run on the routed tile's views, not yet routed.
 
 ## Status
 
-Both levels are **signed off**: `signoff run` reads SIGNOFF PASS for
-`bira_tile` (26 checks passed) and for `bira_top` (29 checks passed, its
-hierarchy check on the tile's passing report), for the functional workload
-and for the shift workload in whole runs of their own, record "Port skew of the tile:
-a third ECO round". The tile's last miss, its port skew, was closed by a third
-ECO round that moves port registers trailing the mean arrival of all
-registers one clock buffer up (flow/scripts/port_balance.tcl, `port_late`).
-The tile's port skew now passes by 0.15 ps (41.5 ps at SS, at most 41.65).
-Both levels meet setup and hold in every mode and corner, and flat timing
-passes in every mode. RTL freeze is declared at commit 70d15be (record "ECO
-routes of both levels"); an RTL change from here needs a reason from a report,
-a review or a failing test, written in its commit. signoff/pending lists the
-items still open, each with its figure: the tile's cell count against the
-plan, the locked planned sizes, the top's floorplan band, the STIL shift rate,
-the top's port paths in flat timing and the surviving mutants. `make signoff`
-has not been run to its end (see below).
+The design is **not signed off**. The requirements count it signed off when
+one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and
+the project's scripts pass, and that run has not reached its end.
+
+The last working builds (runs tile-eco-3 and top-eco-2-final, record "Port
+skew of the tile: a third ECO round") read SIGNOFF PASS at both levels in both
+workloads, but they were reached by ECO rounds run by hand, the tile's port
+skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
+97,062 um2) is over the 92,500 um2 that the limits now hold. Since then:
+
+- The top is placed at its fixed outline of 193.86 by 476.55 um, with every
+  unit held by its data through detailed placement. Global route on that
+  placement still overflowed at the spine's foot in its first run (record
+  "The top at its fixed outline").
+- The tile's tree step balances its port registers against the mean of all
+  registers, so the port skew has margin by construction (-13.4 to +10.0 ps at
+  global route, at most 12.5 ps after detailed route, against 41.65 allowed).
+- ECO rounds on the routed wires are a make stage that ends when every mode is
+  clean and changes nothing, and every layout stage runs on 8 threads pinned in
+  the Makefile.
+- The STIL protocol shifts at the specified 5 ns, flat timing judges every
+  path, the summed IR drop of both levels is checked at 1.25 times the power,
+  and `make views` writes the hand-off views.
+
+`make signoff` from a clean clone (record "Closure from a clean checkout: the
+tile") has rebuilt the tile through detailed route and its first ECO round,
+repeating the working build's figures at every stage it shares with it. The
+top has not been rebuilt on the new floorplan, and no sign-off run has been
+made on the new layouts. signoff/pending lists what is open, each with its
+figure.
+
+The table gives the last working builds' figures unless a row names a later
+run. They are from the previous top floorplan and tile tree.
 
 | target | specified | measured | run |
 |---|---|---|---|
@@ -46,17 +61,20 @@ has not been run to its end (see below).
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, same record |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile cells | about 24,000 | 32,331 logic cells at sign-off (36,272 synthesized, 272 over 1.5 times the specified 24,000) | `bira_tile-workload` run, same record; signoff/pending `lock_planned_cells` |
+| tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 36,272 synthesized, 32,331 logic cells placed | synthesis at RTL 70d15be; `bira_tile-workload` run, same record; specification "Sizes and margins" |
+| block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same |
+| top outline | at most 92,500 um2 | 92,384 um2 (193.86 x 476.55 um) placed; the signed-off top was 97,062 um2 | record "The top at its fixed outline" |
 | tile setup / hold, all modes | met | met (+7.2 ps / +5.2 ps) | `bira_tile-workload` run, same record |
 | tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` and `bira_tile-shift` runs, same record |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run, same record |
-| clock port skew | at most 41.65 ps | met: tile 41.5 ps at SS, top 26.3 ps at SS | `bira_tile-workload` and `bira_top-workload` runs, same record |
+| clock port skew | at most 41.65 ps | met: tile 41.5 ps at SS, top 26.3 ps at SS; new tile tree at most 12.5 ps from the mean after detailed route (ECO's extraction) | same runs; record "Closure from a clean checkout: the tile" |
 | clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 59.8 ps) | same runs |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on both sign-off netlists, same record |
-| scan shift simulation | every chain | 18 of 18 chains (8,520 vectors) | scripts/scan_sim.py on both routed netlists, same record |
-| flat timing | every mode met | met in every mode and corner (setup +5.6 ps, hold +5.2 ps; through the tile ports hold +6.3 ps at FF) | scripts/flat_timing.sh, same record |
-| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.90 mW with each tile at 3.632 mW); shift 0.597% (76.41 mW with each tile at its own 8.920 mW) | `bira_top-workload` and `bira_top-shift` runs, same record, 4 by 10 bumps (signoff/bira_top_bumps.csv) |
-| DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran: 36 of 99 in the tile, 196 of 980 at the top; LVS as a wiring trace, since asap7 has no deck) | `bira_tile-workload` and `bira_top-workload` runs, same record |
+| scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py on both routed netlists, record "Scan shift at the 5 ns scan clock" |
+| flat timing | every mode met | met in every mode and corner, the top's ports included (setup +0.2 ps to `res_data[56]`, hold +4.7 ps from `fail_valid[5]`; between registers +5.6 ps / +5.2 ps) | scripts/flat_timing.sh, record "Flat timing of the top's ports" |
+| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.90 mW with each tile at 3.632 mW); shift 0.597% (76.41 mW with each tile at its own 8.920 mW) | `bira_top-workload` and `bira_top-shift` runs, same record, 4 by 10 bumps |
+| static IR drop, both levels | 3% per rail at 1.25 times the power | 0.883% (shift, VDD), 0.740% (func, VDD) | scripts/ir_budget.py on the four sign-off runs, record "Static IR drop of both levels" |
+| DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran: 36 of 99 in the tile, 196 of 980 at the top; LVS as a wiring trace, since asap7 has no deck) | `bira_tile-workload` and `bira_top-workload` runs, record "Port skew of the tile: a third ECO round" |
 
 ## Using the repository
 
@@ -66,41 +84,46 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, the bench on the RTL at both levels, the
 top's mutants and coverage in runs of their own, the four-state reset
-simulation, `bira_tile` through global placement with the floorplan and
-constraint checks, the tile's views from there and the top's synthesis, and
-`signoff run --early` on both levels. It prints one line a step and a closing
-count. Its flow part took 12 minutes on 4 cores in a local run; the mutants
-take about 25 minutes beside it. Two steps answer surviving mutants of the top
-(run record "Surviving mutants of the top"). The bench's count run takes every
-lane's FAILS counter past bit 19 in about 90 s on one core, too long for the
-runs of design.json, so it runs on the bench of the bench step once that is
-built. scripts/prove_ack_sync.py proves that the acknowledge synchronizer's
-surviving mutant changes no output.
+simulation, the checks of the IR budget script and of the STIL protocol on
+small cases of their own, `bira_tile` through global placement with the
+floorplan and constraint checks, the tile's views from there and the top's
+synthesis, and `signoff run --early` on both levels. Independent steps run
+side by side. It prints one line a step and a closing count. A local run of
+`.ci/run` on a clean clone of commit c1f677c, with an empty HOME, passed 14 of
+14 steps in 24 minutes on a machine that was also routing the tile on 8
+threads; its flow step took 18 minutes and the mutants 22. The bench's count
+run takes every lane's FAILS counter past bit 19 in about 90 s on one core,
+too long for the runs of design.json, so it runs on the bench of the bench
+step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
+synchronizer's surviving mutant changes no output.
 
 Other targets: `make cases` regenerates the bench's cases from the model.
 `make place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile` and
 `views-tile` build the tile stage by stage, and the same `-top` targets the
-top. A stage runs again when the content of its scripts or settings changes.
-Both levels' last misses are mended by an ECO on their routed wires
-(flow/scripts/route_eco.tcl, `ROUTE_ECO_bira_tile=1` and `ROUTE_ECO_bira_top=1`),
-which routes only the nets whose pins changed, in function and, at the top, in
-scan shift for hold, and routes on while markers remain. In the tile it also
-moves port registers that trail the mean arrival of all registers by more
-than `BIRA_ECO_PORT_LATE` one clock buffer up. The older repair that routes
-every net again
-(flow/scripts/route_repair.tcl) is kept behind `ROUTE_REPAIR_bira_top=1`. `make
-power-estimate` estimates both placed levels, `make stil` writes
-dft/bira_top.stil from the chain reports, and `make signoff`
-(scripts/signoff.sh) rebuilds both levels to GDS and runs the command at both
-levels for both workloads, then the project's own scripts: the bump check
+top. A stage runs again when the content of its scripts or settings changes,
+not their dates. Every stage that changes the layout runs on 8 threads
+(`FLOW_THREADS` in the Makefile, which the command line can't change), since
+placement, the tree and routing give other results at other counts. Both
+levels end their route with ECO rounds on the routed wires
+(flow/scripts/route_eco.tcl): each mode in turn (function, and at the top
+scan shift for hold) is extracted, repaired and its changed nets routed again,
+and the rounds end when every mode is clean and changes nothing. A round that
+changes nothing while a mode is open, or a mode still open after four rounds,
+stops make. `make views` writes the hand-off views of both routed levels
+(build/views, doc/integration.rst), `make power-estimate` estimates both placed
+levels, `make stil` writes dft/bira_top.stil from the chain reports, `make
+ir-budget` sums both levels' IR drop from the sign-off runs and `make ir-maps`
+draws their drop maps.
+
+`make signoff` (scripts/signoff.sh) rebuilds both levels to GDS with their
+views, runs the command at both levels for both workloads, then the project's
+own scripts: the IR budget (scripts/ir_budget.py), the bump check
 (scripts/bumps.py), flat timing (scripts/flat_timing.sh), the scan shift
-simulation (scripts/scan_sim.py), the four-state simulation and the SLVT
-share (scripts/check_slvt.py). `make signoff` has not yet been run to its end:
-a run from a clean clone at commit 085a550 (6 cores) built the tile through
-synthesis, floorplan, placement with its checks, the clock tree and global
-route, and was stopped in the tile's detailed route after 70 minutes to free
-the cores for the sign-off runs (record "Port skew of the tile: a third ECO
-round"). signoff/pending `make_signoff` lists it.
+simulation (scripts/scan_sim.py) with its wrong-offset case, the four-state
+simulation and the SLVT share (scripts/check_slvt.py). It has not yet run to
+its end. The STIL step compares the committed protocol with one written from
+the new layouts' chain reports, so it will fail once on the first run after
+the top's new floorplan, until the protocol written by that run is committed.
 
 The project needs the tools of the machine image: `signoff` (the sign-off
 command, which judges what the project builds), OpenROAD-flow-scripts in
@@ -113,5 +136,7 @@ KLayout and Python 3 with pytest (`.ci/run` installs pytest).
   floorplan, clocking and budgets.
 - doc/interface.rst: ports, registers and the outcome of meeting requests.
 - doc/design_review.rst: the faults found in the plan and what covers each.
+- doc/integration.rst: what the chip needs to place, connect, time, power
+  and test the block, and the hand-off views.
 - runs/README.rst: the run table and the records of runs that decided
   something.
