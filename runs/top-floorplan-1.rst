@@ -100,7 +100,7 @@ Slack is at SS with ideal clocks on placement parasitics
 pins, in x plus y, without the buffers on the wires between stages.
 
 ==================================  ======================  ======================
-figure                              before (previous build)  after
+figure                              previous build          after
 ==================================  ======================  ======================
 die (um)                            198.504 x 488.970       193.860 x 476.550
 die area (um2)                      97,062.5                92,384.0
@@ -184,3 +184,81 @@ which moved with the core margin, and its check passed (4 by 10 bumps, 8 to
 
 The placed picture is runs/pictures/bira_top_place.png (``make image-top`` on
 this placement).
+
+The spine's foot
+----------------
+
+The 159 overflow of the fixed outline sit where the spine meets the band. We
+ran global route again on that placement (the same 3_place.odb, the flow's
+layer adjustments, no clock tree, no timing) and read its guides for every net
+that crosses the band's top 4 um under the spine (x 85.6 to 108.3 um, y 25.5
+to 29.4 um). Buffers were traced through to the units they connect. Of the nets into the
+arbiter, 421 have a source that the trace did not reach, but every one of them
+ends in the arbiter:
+
+=====================================  ==========  ======================
+nets crossing the spine's foot         nets        of them on M3 / M5
+=====================================  ==========  ======================
+counters to counters                   617         518 / 121
+into the arbiter                       554         173 / 305
+port stages to spine stages            134         61 / 92
+=====================================  ==========  ======================
+
+That run read 147 overflow, 45 on M3 and 49 on M5. The vertical overflow is
+1 to 3 tracks a gcell over the spine's width and the band's top 10 rows. The
+horizontal overflow lies in gcells that the tiles' corners block completely
+(capacity 0), where the router pushed wires aside. Half the nets at the foot
+are the counters' own wires. Their region fills the band's middle from the
+arbiter up to the band's top, right under the spine. In addition, 216 of the
+457 buffers that timing-driven global placement added to the counters are
+free cells, and they sit in the free spine rows just above the band, the free
+area nearest to the counters' region.
+
+We tried three changes in flow/scripts/top_tiles.tcl. The counters' region
+left a corridor in its top rows, and fixed DECAPx10 fill cells kept the
+corridor clear until detailed placement. A placement blockage does not work
+with the regions, since the global placer diverges (GPL-0305) as soon as the
+block holds any blockage, soft or hard. The fill cannot reach into the spine
+either, because the tap cell step then leaves the rows beside the tiles uncut
+and the end caps overlap the tiles (DPL-0005). Every run was floorplan to
+detailed placement with 2 or 3 threads, followed by global route on its
+3_place.odb:
+
+============================  ==========  ===========  ==================  ===========  ========
+run                           corridor    legalizer    3_place WNS, TNS    counters     global
+                              (um)        HPWL         (ps)                worst (ps)   route
+                                                                                        overflow
+============================  ==========  ===========  ==================  ===========  ========
+fixed outline (before)        none        +2%          -114.5, -906.7      -0.2         159
+over the result pins, fill    45.7 x 5.4  +22%         -319.3, -98,090.6   -319.3       22,917
+  removed after legalizing
+under the spine, fill         20.7 x 2.7  +21%         -241.2, -105,517.0  -241.2       4,829
+  removed after legalizing
+under the spine, fill         20.7 x 2.7  +21%         -245.0, -109,208.6  not read     4,312
+  removed before legalizing
+============================  ==========  ===========  ==================  ===========  ========
+
+Setup repair before legalization read about the same as before (-104.8 ps in
+the second run, -114.3 ps before), so the loss comes from legalization, which moved cells
+by up to 80 um and added 21% to the wire length where the previous floorplan
+added 2%. Why it does so with the changed counters' region was not found. The
+buffers at the spine's foot stayed in every run (152 to 363 cells), since
+nothing keeps free cells out of the spine's rows.
+
+None of the three is kept, and the scripts are those of the fixed outline. The
+overflow at the spine's foot is still open. Two things should come first: to
+find what the legalizer moves once the counters' region has a corridor, and
+to keep the counters' buffers out of the spine's first rows, either by adding
+them to the counters' group before legalization or by a fence over the
+spine's foot. A floorplan check that counts the cells at the spine's foot
+(the band's top 5 um and the spine's rows up to 1.5 um above the tiles' south
+edge, fixed cells and taps aside) failed on the placement of the fixed outline
+as it should, and on every run above:
+
+::
+
+    FAIL spine's foot: 536 cells where the spine's wires turn into the band (u_counters/place6899)
+
+It is not in scripts/check_floorplan.tcl, since it would fail the top's build
+until the foot is clear. The clock tree, detailed routing and sign-off were
+not run, and the output stage's four endpoints at -1.9 ps were not looked at.
