@@ -393,6 +393,18 @@ taps and fill.
      - not read
      - not read
      - "The top at its fixed outline"
+   * - top-floorplan-2
+     - 3280083 (scripts not kept)
+     - bira_top
+     - three corridor layouts at the spine's foot, detailed placement and global route (scratch)
+     - -241.2 to -319.3 (counters)
+     - -98,090.6 to -109,208.6
+     - not read
+     - 4,312 at best
+     - not run
+     - not read
+     - not read
+     - "The top at its fixed outline", section "The spine's foot"
    * - closure-tile-1
      - 405d54a to cf8d088
      - bira_tile
