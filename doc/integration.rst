@@ -308,10 +308,6 @@ pending list:
   on the new layouts.
 * The top's placement at its fixed outline overflowed global route at the foot
   of the spine in its first run.
-* Two mutants of the top (single bits of an analyzer entry's row count) survive
-  its mutant run, which still passes its bar. They are argued equivalent, and
-  their formal proof is not finished. Two other survivors are caught by a long
-  count run of the bench or proved equivalent.
 * A view-writing session on the previous top read shift hold -15.8 ps at SS
   from ``apb_paddr[11]`` into the APB block, where the sign-off run and flat
   timing read +17.4 ps and +31.1 ps. The cause is not established.

@@ -460,7 +460,6 @@ the top's ports judged, "Flat timing of the top's ports" (flat-timing-1.rst);
 the summed IR drop of both levels with drop maps, "Static IR drop of both
 levels" (ir-reports.rst), from the whole sign-off runs of the record "Port
 skew of the tile: a third ECO round"; the top at its fixed outline, "The top
-at its fixed outline" (top-floorplan-1.rst); the row count survivors, "Row
-count survivors of the top: toward a proof" (mutants-2.rst); and the tile
+at its fixed outline" (top-floorplan-1.rst); the row count survivors, "Row count survivors of the top: a proof" (mutants-2.rst); and the tile
 rebuilt by make from a clean clone, "Closure from a clean checkout: the tile"
 (closure-1.rst).

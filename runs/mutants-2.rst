@@ -1,5 +1,5 @@
-Row count survivors of the top: toward a proof
-==============================================
+Row count survivors of the top: a proof
+=======================================
 
 The top's mutant check leaves two survivors in the analyzers' per-entry row
 counts, each a single flop bit stuck at 0 at its Q pin:
@@ -10,16 +10,15 @@ counts, each a single flop bit stuck at 0 at its Q pin:
     107  u_tile4.g_analyzer[1].u_analyzer.g_entry[14].row_count[0] stuck at 0
 
 Record "Surviving mutants of the top" argues from the RTL that both change no
-output. This record restates the argument, shows where it depends on the tile,
-and gives the state of a formal proof (scripts/prove_row_count.py). The proof
-is not finished, so both stay survivors, and the bench was not changed.
+output. scripts/prove_row_count.py now proves it for the tile, so both
+mutants are equivalent. The bench was not changed.
 
 The argument
 ------------
 
 Every stored fail keeps the number of other stored fails on its row (0 to 3).
 The count is read only through ORs over the entries that the record in the
-decision stage matches: the row is full when any of them holds 3, and a new
+decision stage matches. The row is full when any of them holds 3, and a new
 entry takes the OR of theirs plus one while each of them adds one. When the
 matches cover exactly the stored fails on the record's row, every entry of a
 row holds the same count, and a count above 0 means that another entry shares
@@ -45,71 +44,126 @@ The proof
 ---------
 
 The script works on copies of the RTL in which every clock gate becomes a flop
-enable, as scripts/prove_ack_sync.py does. The mutant copy masks the stuck bit
-wherever ``row_count`` is read, including its own increment, and both copies
-get a probe port with the state that the image leaves out. It then proves:
+enable, as scripts/prove_ack_sync.py does. Every flop starts at zero. The
+mutant copy masks the stuck bit wherever ``row_count`` is read, including its
+own increment, and every copy gets a probe port with the state that the image
+leaves out. There are three steps.
 
-1. in ``bira_dispatch`` alone, with every input free, that no analyzer is
-   selected and cleared in the same cycle (abc pdr);
-2. for each mutant, a miter of the real analyzer against the mutant copy,
-   both behind one compare stage and dispatch, that the images and all other
-   state are equal except the stuck entry's stored count, with the invariants
-   that make this inductive: entries fill up from entry 0, a held record comes
-   after the store's reset, the held record's matches equal the stored fails on
-   its row (entry by entry), equal-row entries hold equal counts, and a count
-   above 0 has a sibling entry.
+=========  ===============================================  ===========================
+step       proved                                           tool
+=========  ===============================================  ===========================
+dispatch   no analyzer is selected and cleared in the same  sby, abc pdr
+           cycle (``bira_dispatch`` alone, inputs free)
+store      304 invariants and 50 lemmas of the real         yosys ``sat``, one property
+           analyzer behind the compare stage and dispatch   a call
+mutant     images, other state and the trailing bit equal,  yosys ``sat``
+           real analyzer against the mutant copy
+=========  ===============================================  ===========================
 
-Every flop starts at zero. The miter's 77 properties are proved one at a time
-by k-induction (smtbmc, yices), each assuming all 77 in the cycle before, which
-is sound because the first property to fail would fail with all of them holding
-before. A copy with bit 1 stuck in every entry is the control, and it must fail.
+The store's invariants are:
+
+* the stored fails fill up from entry 0, and a record is held only after the
+  store's own reset;
+* the held record's matches equal the stored fails on its row (one per
+  entry);
+* two valid entries on the same row hold equal counts (one per pair of
+  entries, 276 in all);
+* a stuck entry's count above 0 has another valid entry on its row.
+
+Each is proved by 1-induction, assuming every invariant and lemma in the
+cycle before. This is sound because the first property to fail would fail
+with all of them holding before. The lemmas are same-cycle facts, proved for
+every state that meets the invariants. For each entry and bit, the OR of the
+matched counts equals a matched entry's count, and for each stuck entry that
+matches with a count above 0, the OR of the other matched counts equals its
+count. The first lemma is what makes the equal-count invariant inductive when
+a new entry is written, and the second is what the mutant step uses.
+
+The store step runs on a copy whose store decision is a free input, still
+blocked by the row-full flag and by a full store. This cut is sound, because
+the real decision is one of the values that the free input can take and
+everything else in the copy is unchanged, so every trace of the real analyzer
+is a trace of the cut one, and the invariants and lemmas hold for it. The
+mutant step then assumes them in every cycle for the real copy, together with
+the three equalities in the cycle before.
+
+Two changes made this decidable. The equal-count invariant is stated per pair
+of entries, since one entry's 24 pairs as a single property took 320 s in
+MiniSAT and 200 s in ABC's ``ind`` (3 million conflicts), against about 1 s
+for each pair. The OR lemma is proved apart from the induction, and a pair
+without it takes 3 to 10 s. MiniSAT through yosys ``sat`` also decided the
+pairs that yices through smtbmc left open. Each yosys process loads the design
+once and runs its half of the properties, each with a limit of 60 s. A time-out,
+a missing verdict or a crash fails the script.
+
+A copy with bit 1 stuck in every entry is the control, and its bounded check
+(smtbmc, yices, depth 14) must find an image difference.
 
 Results
 -------
 
-Runs on the RTL of this commit, one or two proofs at a time:
-
-======================================================  =================  =======
-proof                                                   verdict            time
-======================================================  =================  =======
-dispatch, select and clear apart (abc pdr)              PASS               1 s
-entry 22 bit 1, images equal (property 0)               PASS               45 s
-entry 22 bit 1, other state equal (property 1)          PASS               10 s
-entry 22 bit 1, matches of entry 0 (property 5)         PASS               4 s
-entry 22 bit 1, equal counts for entry 11 (property 40) no verdict         300 s
-entry 22 bit 1, sibling of entry 7 (property 60)        no verdict         300 s
-all properties as one k-induction, depth 1 or 2         no verdict         900 s
-control, bit 1 stuck in every entry (bmc, depth 14)     FAIL at step 7     7 s
-======================================================  =================  =======
-
-The control, run with the image assertion alone, fails as it should:
+Run on the RTL of this commit with ``FORMAL_DIR`` set to a scratch folder, 2
+threads, 279 s in all:
 
 ::
 
-    Assert failed in miter: miter.sv:100.7-100.24 (_witness_.check_assert_miter_sv_100_20)
-    failed assertion ... at miter.sv:100.7-100.24 step 7
+    PASS dispatch: 1 of 1 as expected, 1 s
+    PASS store: 354 of 354 as expected, 204 s
+    PASS entry22_bit1: 3 of 3 as expected, 33 s
+    PASS entry14_bit0: 3 of 3 as expected, 33 s
+    PASS every_bit1: 1 of 1 as expected, 8 s
 
-Each match property of a single entry proves in a few seconds, but the
-24-entry match property as one assertion did not finish in 5 minutes (6
-entries took 14 s). The equal-count property of one entry did not finish in 5
-minutes, even in a reduced copy whose store decision was cut to a free input
-(kept blocked by the row-full flag), where the sibling property proved in 71 s.
-abc pdr on the whole set did not finish in 400 s. A property for a single pair
-of entries fails induction within 3 s, as it is too weak on its own, so the
-solver is quick when there is a counterexample and slow on these proofs. The
-results for properties 0 and 1 hold only once every other property is proved.
+Some lines from the logs (a count pair, an OR lemma, the images of entry 14
+and the control):
 
-Open
-----
+::
 
-The equal-count and sibling properties are undecided, so the mutants are not
-proved equivalent. A run of the script now ends in FAIL, and it should not go
-into the test command until it passes in about 3 minutes on 2 threads. The
-next step is to give the solver the row classes in smaller steps, for example
-a same-cycle lemma that the OR of the matched counts equals each matched
-entry's count, proved apart from the induction. The free-input control (the
-analyzer alone, expected to fail) did not find its trace in a 120 s BMC of
-depth 20 and was left out of the script. The script was not run end to end
-in its final form, since its equal-count proofs each run into the 120 s limit.
-No bench run, gate-level simulation or mutant check was made, since the bench
-and the RTL are unchanged.
+    [induction step 1] Solving problem with 75166 variables and 211826 clauses..
+    Induction step proven: SUCCESS!
+    Solving problem with 36174 variables and 101214 clauses..
+    SAT proof finished - no model found: SUCCESS!
+    [induction step 1] Solving problem with 182070 variables and 497646 clauses..
+    Induction step proven: SUCCESS!
+    summary: failed assertion miter._witness_.check_assert_miter_sv_450_2224 at miter.sv:450.15-450.32 step 7
+
+The script was also run once on a bad input, a copy of rtl/ whose row-full
+flag takes entry 22's own count whenever entry 22 matches
+(``row_match[22] ? row_count_low[22] & row_count_high[22] : ...``). The
+counts stay consistent there, so the store step still passes, but bit 1 of
+entry 22 stuck at 0 now lets a fifth fail onto a full row:
+
+::
+
+    RTL_DIR=<copy> scripts/prove_row_count.py 22 1
+
+    PASS store: 352 of 352 as expected, 177 s
+    FAIL entry22_bit1: 1 of 3 as expected, first images FAIL (PASS expected) state FAIL (PASS expected), 15 s
+    PASS every_bit1: 1 of 1 as expected, 7 s
+
+The images property failed its induction step (``Reached maximum number of
+time steps -> proof failed.``), and the script ended with exit status 1. The
+failing step is not a trace from reset. The bad copy was made in a scratch
+folder and is not kept in the repository.
+
+=============================================  ==================  ==================
+proof                                          before              after
+=============================================  ==================  ==================
+dispatch, select and clear apart               PASS, 1 s           PASS, 1 s
+match invariants                               PASS, 4 s each      PASS
+equal counts                                   no verdict, 300 s   PASS (276 pairs)
+sibling of a count above 0                     no verdict, 300 s   PASS (entries 22, 14)
+entry 22 bit 1, images and state equal         PASS given the      PASS, 33 s
+                                               open invariants
+entry 14 bit 0, images and state equal         not run             PASS, 33 s
+control, bit 1 stuck in every entry            FAIL at step 7      FAIL at step 7
+bad RTL copy (entry 22 bit 1)                  not run             FAIL, 199 s
+whole script                                   FAIL                PASS, 279 s
+=============================================  ==================  ==================
+
+Not run
+-------
+
+The proof covers the tile's analyzer with ``scan_en`` at 0, as argued above.
+It was run on 2 threads of this machine only, and not yet inside the test
+command. No bench run, gate-level simulation or mutant check was made, since
+the bench and the RTL are unchanged.

@@ -20,10 +20,9 @@ OUT = Path(os.environ.get("FORMAL_DIR", REPOSITORY / "build" / "formal" / "row_c
 SURVIVORS = [(22, 1), (14, 0)]
 ENTRIES = 24
 ANALYZER = 1
-TIMEOUT = 120
+TIMEOUT = 60
 THREADS = 2
-ENGINE = "smtbmc yices"
-PROPERTIES = 77
+PAIRS = [(i, j) for i in range(ENTRIES) for j in range(i + 1, ENTRIES)]
 
 # The row matches of the decision, then everything the analyzer holds that the image leaves out, with
 # the stored counts at the bottom.
@@ -36,14 +35,14 @@ PROBE_WIDTH = sum(width for _, width in PROBE)
 def probe_bit(name):
     return sum(width for _, width in PROBE[[entry for entry, _ in PROBE].index(name) + 1:])
 
-TILE_MITER = """module miter #(
-  parameter TARGET = -1
-) (
+
+TILE = """module {top} (
   input wire        clk,
   input wire        rst_n,
   input wire        in_valid,
   input wire [23:0] in_data,
-  input wire        load_ready
+  input wire        load_ready,
+  input wire        choice
 );
   wire scan_en = 1'b0;
 
@@ -56,9 +55,7 @@ TILE_MITER = """module miter #(
   wire [1:0]  select;
   wire [1:0]  clear;
   wire [1348:0] image_a;
-  wire [1348:0] image_b;
   wire [{probe_top}:0] probe_a;
-  wire [{probe_top}:0] probe_b;
 
   bira_skid_buffer #(.WIDTH(24)) u_compare_stage (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .in_valid(in_valid), .in_ready(), .in_data(in_data),
@@ -73,76 +70,72 @@ TILE_MITER = """module miter #(
     .load_valid(), .load_ready(load_ready), .load_skip(), .load_region(), .load_image()
   );
 
-  analyzer_real a (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .fail_row(record[15:6]), .fail_col(record[5:0]),
+  {analyzer} a (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), {choice}.fail_row(record[15:6]), .fail_col(record[5:0]),
     .next_load(compare_load), .next_row(compare_record[15:6]), .next_col(compare_record[5:0]),
-    .select(select[{analyzer}]), .clear(clear[{analyzer}]), .image(image_a), .probe(probe_a)
+    .select(select[{index}]), .clear(clear[{index}]), .image(image_a), .probe(probe_a)
   );
 
-  {other} b (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .fail_row(record[15:6]), .fail_col(record[5:0]),
-    .next_load(compare_load), .next_row(compare_record[15:6]), .next_col(compare_record[5:0]),
-    .select(select[{analyzer}]), .clear(clear[{analyzer}]), .image(image_b), .probe(probe_b)
-  );
-
-  // stored fails of the real copy
+  // stored fails and the decision's matches
   wire [23:0]  valid = image_a[23:0];
   wire [239:0] rows = image_a[263:24];
   wire [47:0]  counts = probe_a[47:0];
   wire [23:0]  row_match = probe_a[{match_bottom} +: 24];
-  wire [{last}:0] holds;
-  wire [575:0] same_count;
-  wire [575:0] sibling;
+  wire [23:0]  low = {{{lows}}};
+  wire [23:0]  high = {{{highs}}};
+  wire [1:0]   before = {{|(row_match & high), |(row_match & low)}};
 
-  // the mutant shows nowhere
-  assign holds[0] = image_a == image_b;
-  assign holds[1] = (probe_a & ~{mask}) == (probe_b & ~{mask});
-  assign holds[2] = {relation};
+  (* keep *) wire [{invariant_top}:0] invariant;
+  (* keep *) wire [{lemma_top}:0] lemma;
 
-  // The stored fails fill up from entry 0, and the store leaves reset before a record can be held.
-  assign holds[3] = ~|(valid[23:1] & ~valid[22:0]);
-  assign holds[4] = !record_valid || probe_a[{reset_bit}];
+{facts}
 
-  genvar i;
-  genvar j;
-  generate
-    for (i = 0; i < 24; i = i + 1) begin : g_entry
-      // The registered matches of a held record, with the newest entry's record-to-record compare,
-      // cover exactly the stored fails on its row.
-      assign holds[5 + i] = !record_valid || row_match[i] == (valid[i] && rows[10*i +: 10] == record[15:6]);
-
-      // Entries of one row hold one count, and a count above 0 has another entry on its row.
-      for (j = 0; j < 24; j = j + 1) begin : g_other
-        assign sibling[24*i + j] = i != j && valid[i] && valid[j] && rows[10*i +: 10] == rows[10*j +: 10];
-        assign same_count[24*i + j] = !sibling[24*i + j] || counts[2*i +: 2] == counts[2*j +: 2];
-      end
-      assign holds[29 + i] = &same_count[24*i +: 24];
-      assign holds[53 + i] = !valid[i] || counts[2*i +: 2] == 2'd0 || |sibling[24*i +: 24];
-    end
-  endgenerate
-
-  // A proof of one property may assume all of them in the cycle before, which is sound since the
-  // first property to fail would fail with all of them holding before.
-  reg             started;
-  reg [{last}:0] held;
+  reg started;
+  reg [{invariant_top}:0] invariant_held;
+  reg [{lemma_top}:0] lemma_held;
 
   always @(posedge clk) begin
     started <= 1'b1;
-    held <= holds;
+    invariant_held <= invariant;
+    lemma_held <= lemma;
   end
 
+  (* keep *) wire previous = !started || (&invariant_held && &lemma_held);
+  (* keep *) wire present = &invariant;
+  (* keep *) wire proved = &invariant && &lemma;
+{mutant}
+  // proved by the dispatch task of this script
   always @(*) begin
-    // proved by the dispatch task of this script
     assume (!(select[0] & clear[0]) && !(select[1] & clear[1]));
-    if (TARGET < 0) begin
-      assert (&holds);
-    end else begin
-      assume (!started || &held);
-      assert (holds[TARGET]);
-    end
   end
 endmodule
 """
+
+MUTANT = """
+  wire [1348:0] image_b;
+  wire [{probe_top}:0] probe_b;
+
+  {other} b (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .fail_row(record[15:6]), .fail_col(record[5:0]),
+    .next_load(compare_load), .next_row(compare_record[15:6]), .next_col(compare_record[5:0]),
+    .select(select[{index}]), .clear(clear[{index}]), .image(image_b), .probe(probe_b)
+  );
+
+  // the mutant shows nowhere
+  (* keep *) wire [2:0] equal;
+  reg [2:0] equal_held;
+
+  assign equal[0] = image_a == image_b;
+  assign equal[1] = (probe_a & ~{mask}) == (probe_b & ~{mask});
+  assign equal[2] = {relation};
+
+  always @(posedge clk) begin
+    equal_held <= equal;
+  end
+
+  (* keep *) wire previous_equal = !started || &equal_held;
+"""
+
 
 DISPATCH_MITER = """module miter (
   input wire       clk,
@@ -170,8 +163,7 @@ DISPATCH_MITER = """module miter (
 endmodule
 """
 
-# Every flop starts at zero, as in sign-off's own proofs. Induction then starts from any state that
-# meets the stated invariants, which every state after a reset does.
+# Every flop starts at zero, as in sign-off's own proofs.
 SBY = """[options]
 mode {mode}
 depth {depth}
@@ -181,12 +173,16 @@ depth {depth}
 
 [script]
 read -formal {read}
-{setup}prep -top miter
+prep -top {top}
 zinit -all
 
 [files]
 {files}
 """
+
+# Induction proofs start from every state that meets the stated properties one cycle before, and the
+# base case from all flops at zero.
+INDUCTION = "sat -tempinduct -maxsteps 1 -set-init-zero -set-assumes"
 
 
 def replace(text, old, new, name):
@@ -244,24 +240,108 @@ def analyzer(source, module, stuck):
     return text
 
 
-def run(folder, sources, miter, mode, depth, engine, target=None):
+def sby(folder, sources, top, mode, depth, engine):
     folder.mkdir(parents=True, exist_ok=True)
     for name, text in sources.items():
         (folder / name).write_text(text)
-    (folder / "miter.sv").write_text(miter)
-    files = list(sources) + ["miter.sv"]
-    setup = f"chparam -set TARGET {target} miter\n" if target is not None else ""
-    (folder / "proof.sby").write_text(SBY.format(mode=mode, depth=depth, engine=engine, read=" ".join(files),
-                                                 setup=setup, files="\n".join(files)))
+    (folder / "proof.sby").write_text(SBY.format(mode=mode, depth=depth, engine=engine, read=" ".join(sources),
+                                                 top=top, files="\n".join(sources)))
     try:
-        done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True,
-                              timeout=TIMEOUT)
+        done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True, timeout=120)
         log = done.stdout + done.stderr
     except subprocess.TimeoutExpired:
-        log = f"prove_row_count: time-out after {TIMEOUT} s\n"
+        log = "prove_row_count: time-out after 120 s\n"
     (folder / "sby.log").write_text(log)
     found = re.search(r"DONE \((\w+), rc=\d+\)", log)
     return found[1] if found else "no verdict"
+
+
+def cut(source):
+    """The analyzer with its store decision free except for the row-full flag and the full store."""
+    text = replace(source, "  input  wire          scan_en,\n",
+                   "  input  wire          scan_en,\n  input  wire          choice,\n", "bira_analyzer")
+    return replace(text, "  wire store = accepted & ~too_many_pivots & ~entry_valid[23];",
+                   "  wire store = choice & ~row_full & ~entry_valid[23];", "bira_analyzer")
+
+
+def facts(entries):
+    """Invariants and lemmas of the store, in Verilog, with their names and bits."""
+    row = lambda entry: f"rows[{10 * entry} +: 10]"
+    count = lambda entry: f"counts[{2 * entry} +: 2]"
+    invariants = [("fill", "~|(valid[23:1] & ~valid[22:0])"),
+                  ("reset", f"!record_valid || probe_a[{probe_bit('local_rst_n')}]")]
+
+    # The registered matches of a held record, with the newest entry's record-to-record compare,
+    # cover exactly the stored fails on its row.
+    invariants += [(f"match{entry}", f"!record_valid || row_match[{entry}] == (valid[{entry}] && {row(entry)} == record[15:6])")
+                   for entry in range(ENTRIES)]
+
+    # Entries of one row hold one count, and a stuck entry's count above 0 has another entry on its row.
+    invariants += [(f"count{i}_{j}", f"!(valid[{i}] && valid[{j}] && {row(i)} == {row(j)}) || {count(i)} == {count(j)}")
+                   for i, j in PAIRS]
+    for entry in entries:
+        others = " || ".join(f"(valid[{j}] && {row(j)} == {row(entry)})" for j in range(ENTRIES) if j != entry)
+        invariants.append((f"sibling{entry}", f"!valid[{entry}] || {count(entry)} == 2'd0 || {others}"))
+
+    # Same-cycle lemmas. The OR of the matched counts is each matched entry's count, and without a
+    # stuck entry the others' OR is still its count.
+    lemmas = [(f"before{entry}_{bit}", f"!record_valid || !row_match[{entry}] || before[{bit}] == counts[{2 * entry + bit}]")
+              for entry in range(ENTRIES) for bit in (0, 1)]
+    for entry in entries:
+        rest = f"~24'd{1 << entry}"
+        lemmas.append((f"others{entry}", f"!record_valid || !row_match[{entry}] || {count(entry)} == 2'd0 || "
+                                         f"{{|(row_match & high & {rest}), |(row_match & low & {rest})}} == {count(entry)}"))
+
+    text = "\n".join(f"  assign invariant[{index}] = {expression};" for index, (_, expression) in enumerate(invariants))
+    text += "\n\n" + "\n".join(f"  assign lemma[{index}] = {expression};" for index, (_, expression) in enumerate(lemmas))
+    return text, [name for name, _ in invariants], [name for name, _ in lemmas]
+
+
+def tile(top, analyzer_name, entries, mutant=""):
+    text, invariants, lemmas = facts(entries)
+    return TILE.format(top=top, probe_top=PROBE_WIDTH - 1, analyzer=analyzer_name, index=ANALYZER,
+                       choice=".choice(choice), " if analyzer_name == "analyzer_cut" else "",
+                       images="image_a, 1349'd0" if ANALYZER == 1 else "1349'd0, image_a",
+                       match_bottom=probe_bit("row_match"), lows=", ".join(f"counts[{2 * i}]" for i in reversed(range(ENTRIES))),
+                       highs=", ".join(f"counts[{2 * i + 1}]" for i in reversed(range(ENTRIES))),
+                       invariant_top=len(invariants) - 1, lemma_top=len(lemmas) - 1, facts=text,
+                       mutant=mutant), invariants, lemmas
+
+
+def prove(folder, sources, top, checks):
+    """Runs yosys sat on `checks` (name, command, expected) in THREADS processes, one design load each."""
+    folder.mkdir(parents=True, exist_ok=True)
+    for name, text in sources.items():
+        (folder / name).write_text(text)
+    load = [f"read -formal {' '.join(sources)}", f"prep -flatten -top {top}", "async2sync", "opt_clean"]
+
+    def worker(part):
+        script = list(load)
+        for name, command, _ in checks[part::THREADS]:
+            script.append(f"tee -q -o {name}.txt {command} -timeout {TIMEOUT}")
+        (folder / f"part{part}.ys").write_text("\n".join(script) + "\n")
+        done = subprocess.run(["yosys", "-q", "-l", f"part{part}.log", f"part{part}.ys"], cwd=folder,
+                              capture_output=True, text=True)
+        return done.returncode
+
+    with ThreadPoolExecutor(max_workers=THREADS) as pool:
+        codes = list(pool.map(worker, range(THREADS)))
+    results = []
+    for name, _, expected in checks:
+        report = folder / f"{name}.txt"
+        text = report.read_text() if report.exists() else ""
+        if "TIMEOUT" in text:
+            seen = "time-out"
+        elif "Induction step proven: SUCCESS!" in text or "SAT proof finished - no model found: SUCCESS!" in text:
+            seen = "PASS"
+        elif "model found: FAIL!" in text or "proof failed" in text:
+            seen = "FAIL"
+        else:
+            seen = "no verdict"
+        results.append((name, seen, expected))
+    if any(codes):
+        results.append(("yosys", "crashed", "PASS"))
+    return results
 
 
 def main(argv):
@@ -271,62 +351,74 @@ def main(argv):
     for entry, bit in mutants:
         if not (0 <= entry < ENTRIES and bit in (0, 1)):
             sys.exit(f"prove_row_count: no row count bit {entry} {bit}")
+    entries = sorted(set(entry for entry, _ in mutants))
 
     source = (RTL / "bira_analyzer.v").read_text()
     common = {
         "bira_skid_buffer.v": enables((RTL / "bira_skid_buffer.v").read_text(), "bira_skid_buffer"),
         "bira_dispatch.v": enables((RTL / "bira_dispatch.v").read_text(), "bira_dispatch"),
     }
+    failed = 0
+
+    def report(task, results, start):
+        nonlocal failed
+        wrong = [(name, seen, expected) for name, seen, expected in results if seen != expected]
+        failed += bool(wrong)
+        summary = f"{len(results) - len(wrong)} of {len(results)} as expected"
+        if wrong:
+            summary += ", first " + " ".join(f"{name} {seen} ({expected} expected)" for name, seen, expected in wrong[:3])
+        print(f"{'FAIL' if wrong else 'PASS'} {task}: {summary}, {time.monotonic() - start:.0f} s (logs {OUT / task})",
+              flush=True)
+
+    # dispatch lemma
+    start = time.monotonic()
+    seen = sby(OUT / "dispatch", {"bira_dispatch.v": common["bira_dispatch.v"], "miter.sv": DISPATCH_MITER}, "miter",
+               "prove", 1, "abc pdr")
+    report("dispatch", [("select_clear", seen, "PASS")], start)
+
+    # invariants of the store, on the analyzer with a free store decision
+    start = time.monotonic()
+    store, invariants, lemmas = tile("store", "analyzer_cut", entries)
+    sources = dict(common, **{"analyzer_cut.v": enables(cut(analyzer(source, "analyzer_cut", {})), "bira_analyzer"),
+                              "store.sv": store})
+    checks = [(name, f"{INDUCTION} -set previous 1 -prove invariant[{index}] 1", "PASS")
+              for index, name in enumerate(invariants)]
+    checks += [(name, f"sat -seq 1 -set-assumes -set present 1 -prove lemma[{index}] 1", "PASS")
+               for index, name in enumerate(lemmas)]
+    report("store", prove(OUT / "store", sources, "store", checks), start)
+
+    # each mutant against the real analyzer
     real = enables(analyzer(source, "analyzer_real", {}), "bira_analyzer")
-
-    def copy(name, stuck):
-        return enables(analyzer(source, name, stuck), "bira_analyzer")
-
-    # name, miter, mutant copy, mask of its stored bits, expected verdict, mode, depth
-    proofs = [("dispatch", DISPATCH_MITER, None, 0, "PASS", "prove", 1)]
     for entry, bit in mutants:
+        start = time.monotonic()
+        other = f"analyzer_{entry}_{bit}"
         # Bit 1 stuck leaves only that stored bit unread. Bit 0 stuck also stops its carry, so the
         # copy's stored bit 1 can only trail the real one.
         mask = (1 << (2 * entry + bit)) if bit else (3 << (2 * entry))
-        proofs.append((f"entry{entry}_bit{bit}", TILE_MITER, copy(f"analyzer_{entry}_{bit}", {entry: 1 << bit}), mask,
-                       "PASS", "prove", 1))
-    # control: bit 1 stuck in every entry, which the bench catches
-    proofs.append(("every_bit1", TILE_MITER, copy("analyzer_every_1", {entry: 2 for entry in range(ENTRIES)}),
-                   int("10" * ENTRIES, 2), "FAIL", "bmc", 14))
+        relation = f"!probe_b[{2 * entry + 1}] || probe_a[{2 * entry + 1}]" if bit == 0 else "1'b1"
+        mutant = MUTANT.format(probe_top=PROBE_WIDTH - 1, other=other, index=ANALYZER, mask=f"{PROBE_WIDTH}'d{mask}",
+                               relation=relation)
+        miter, _, _ = tile("miter", "analyzer_real", entries, mutant)
+        sources = dict(common, **{"analyzer_real.v": real,
+                                  f"{other}.v": enables(analyzer(source, other, {entry: 1 << bit}), "bira_analyzer"),
+                                  "miter.sv": miter})
+        checks = [(name, f"{INDUCTION} -set proved 1 -set previous_equal 1 -prove equal[{index}] 1", "PASS")
+                  for index, name in enumerate(["images", "state", "trailing"])]
+        report(f"entry{entry}_bit{bit}", prove(OUT / f"entry{entry}_bit{bit}", sources, "miter", checks), start)
 
-    failed = 0
-    for task, template, mutant, mask, verdict, mode, depth in proofs:
-        start = time.monotonic()
-        sources = dict(common)
-        other = None
-        if mutant is not None:
-            other = re.search(r"module (\w+)", mutant)[1]
-            sources["analyzer_real.v"] = real
-            sources[f"{other}.v"] = mutant
-        relation = "1'b1"
-        stuck = re.fullmatch(r"entry(\d+)_bit0", task)
-        if stuck:
-            relation = f"!probe_b[{2 * int(stuck[1]) + 1}] || probe_a[{2 * int(stuck[1]) + 1}]"
-        miter = template.format(probe_top=PROBE_WIDTH - 1, other=other, analyzer=ANALYZER, last=PROPERTIES - 1,
-                                images="image_a, 1349'd0" if ANALYZER == 1 else "1349'd0, image_a",
-                                match_bottom=probe_bit("row_match"), reset_bit=probe_bit("local_rst_n"),
-                                mask=f"{PROBE_WIDTH}'d{mask}", relation=relation)
-        if template is TILE_MITER and mode == "prove":
-            # one proof for each property, two at a time
-            with ThreadPoolExecutor(max_workers=THREADS) as pool:
-                verdicts = list(pool.map(lambda target: run(OUT / task / f"p{target}", sources, miter, mode, depth,
-                                                            ENGINE, target), range(PROPERTIES)))
-            unproved = [target for target, seen in enumerate(verdicts) if seen != "PASS"]
-            seen = "PASS" if not unproved else f"{verdicts[unproved[0]]} on property {unproved[0]}"
-            log = OUT / task / f"p{unproved[0] if unproved else 0}" / "sby.log"
-        else:
-            engine = "abc pdr" if template is DISPATCH_MITER else ENGINE
-            seen = run(OUT / task, sources, miter, mode, depth, engine)
-            log = OUT / task / "sby.log"
-        good = seen == verdict
-        failed += not good
-        print(f"{'PASS' if good else 'FAIL'} {task}: {mode} {seen}, {verdict} expected, "
-              f"{time.monotonic() - start:.0f} s (log {log})", flush=True)
+    # control: bit 1 stuck in every entry, which the bench catches
+    start = time.monotonic()
+    other = "analyzer_every_1"
+    mutant = MUTANT.format(probe_top=PROBE_WIDTH - 1, other=other, index=ANALYZER,
+                           mask=f"{PROBE_WIDTH}'d{int('10' * ENTRIES, 2)}", relation="1'b1")
+    miter, _, _ = tile("miter", "analyzer_real", entries, mutant)
+    miter = replace(miter, "\nendmodule", "\n  always @(*) assert (equal[0]);\nendmodule", "miter")
+    sources = dict(common, **{"analyzer_real.v": real,
+                              f"{other}.v": enables(analyzer(source, other, {entry: 2 for entry in range(ENTRIES)}),
+                                                    "bira_analyzer"),
+                              "miter.sv": miter})
+    seen = sby(OUT / "every_bit1", sources, "miter", "bmc", 14, "smtbmc yices")
+    report("every_bit1", [("images", seen, "FAIL")], start)
     return 1 if failed else 0
 
 

@@ -1,8 +1,8 @@
 #!/bin/bash
 # The project's test command: model, bench, mutants and coverage, the tile
 # through global placement with its checks, the early sign-off of both levels,
-# the four-state reset simulation, the bench's long count run and the proof of the
-# acknowledge synchronizer's survivor. Prints one line per step and a closing count.
+# the four-state reset simulation, the bench's long count run and the proofs of the
+# surviving mutants. Prints one line per step and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/test
@@ -29,7 +29,8 @@ run ir_budget tests/cases/ir_budget/run.sh
 run scan_protocol python3 -m pytest -q -p no:cacheprovider tests/scan
 
 # The tile through global placement with its checks, its views from there, and the top's
-# synthesis, beside the benches, mutants, coverage and the four-state simulation: 8 + 3 + 5 + 2 + 1 threads
+# synthesis, beside the benches, mutants, the row count proof, coverage and the four-state
+# simulation: 8 + 3 + 5 + 2 + 2 + 1 threads
 tile_results=build/flow/bira_tile/results/asap7/bira_tile/base
 top_results=build/flow/bira_top/results/asap7/bira_top/base
 run flow make --no-print-directory TILE_ABSTRACT_SOURCE=3_3_place_gp gp-tile abstract-tile synth-top &
@@ -43,12 +44,14 @@ flow=$!
 bench_top=$!
 run mutants signoff run signoff/bira_top.toml -j 5 --only mutants --out build/test/mutants &
 mutants=$!
+run proof_row_count scripts/prove_row_count.py &
+proof_row_count=$!
 run coverage signoff run signoff/bira_top.toml -j 2 --only coverage --out build/test/coverage &
 coverage=$!
 run bench_tile signoff run signoff/bira_tile.toml -j 1 --only lock,design,bench --out build/test/signoff_tile &
 bench_tile=$!
 run fourstate scripts/fourstate.sh
-wait $flow $bench_top $mutants $coverage $bench_tile
+wait $flow $bench_top $mutants $proof_row_count $coverage $bench_tile
 
 run early_tile signoff run signoff/bira_tile.toml --early $tile_results/3_3_place_gp.odb --out build/test/early_tile &
 run early_top signoff run signoff/bira_top.toml --early $top_results/1_2_yosys.v --out build/test/early_top &
@@ -56,7 +59,7 @@ wait
 
 passed=0
 failed=0
-for name in model cases proof ir_budget scan_protocol fourstate flow bench_top count mutants coverage bench_tile early_tile early_top; do
+for name in model cases proof proof_row_count ir_budget scan_protocol fourstate flow bench_top count mutants coverage bench_tile early_tile early_top; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (no status written)"
     failed=$((failed + 1))

@@ -85,7 +85,7 @@ The test command, which CI runs, is:
 It runs the reference model's tests, the bench on the RTL at both levels, the
 top's mutants and coverage in runs of their own, the four-state reset
 simulation, the checks of the IR budget script and of the STIL protocol on
-small cases of their own, `bira_tile` through global placement with the
+small cases of their own, the proofs of the surviving mutants, `bira_tile` through global placement with the
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
@@ -95,7 +95,9 @@ threads; its flow step took 18 minutes and the mutants 22. The bench's count
 run takes every lane's FAILS counter past bit 19 in about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
-synchronizer's surviving mutant changes no output.
+synchronizer's surviving mutant changes no output, and scripts/prove_row_count.py
+that the two surviving row count mutants of the analyzers change none (record
+"Row count survivors of the top: a proof").
 
 Other targets: `make cases` regenerates the bench's cases from the model.
 `make place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile` and
