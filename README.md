@@ -89,10 +89,10 @@ small cases of their own, the proofs of the surviving mutants, `bira_tile` throu
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
-`.ci/run` on a clean clone of commit c1f677c, with an empty HOME, passed 14 of
-14 steps in 24 minutes on a machine that was also routing the tile on 8
-threads; its flow step took 18 minutes and the mutants 22. The bench's count
-run takes every lane's FAILS counter past bit 19 in about 90 s on one core,
+`.ci/run` on a clean clone of commit 829a9a3, with an empty HOME, passed 15 of
+15 steps in 19 minutes on a machine that was also routing the tile on 8
+threads. The bench's count run takes every lane's FAILS counter past bit 19 in
+about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
 synchronizer's surviving mutant changes no output, and scripts/prove_row_count.py
