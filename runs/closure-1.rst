@@ -70,3 +70,22 @@ The port registers stood at most 12.5 ps from the mean of all registers, so
 the ECO's port step had nothing to move. Setup repair resized 140 cells and
 ended at +5.06 ps, hold repair at +5.49 ps, and the round changed 143 cells and
 routed 440 nets again.
+
+The ECO's route took three passes (3,563, then 1,299 markers) and stopped in
+its third with::
+
+    [ERROR DRT-1231] Pin u_engine/entry_row\[188\]$_DFF_P_/SI does not have access point
+
+``route_eco.tcl`` cleared the wires of that pin's net
+(``g_analyzer[0].u_analyzer/_0940_``) and routed again from the first pass,
+which read 4,832 markers. The ECO rounds went on from there.
+
+What was not run
+----------------
+
+The ECO rounds had not ended when this record was written, so the tile's
+final report, GDS and views, its sign-off runs and every part of the top are
+still to come from the same clone and build folder. The top's own build will
+start from its fixed outline, whose global route overflowed at the spine's
+foot in its scratch runs (record "The top at its fixed outline"). Detailed
+route figures here are the ECO's own extraction, not sign-off's.
