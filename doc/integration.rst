@@ -303,7 +303,7 @@ the current flow. These items stand open in the sign-off configuration's
 pending list:
 
 * ``make signoff`` has not run to its end. A run from a clean checkout has
-  rebuilt the tile through detailed route and its first ECO round. The top
+  rebuilt the tile through detailed route and into its first ECO round. The top
   has not been rebuilt at its fixed outline, and no sign-off run has been made
   on the new layouts.
 * The top's placement at its fixed outline overflowed global route at the foot

@@ -408,12 +408,12 @@ taps and fill.
    * - closure-tile-1
      - 405d54a to cf8d088
      - bira_tile
-     - make from a clean clone on 8 threads: detailed route, first ECO round
-     - -49.6 after route, +5.06 after the ECO's repair
-     - not read
-     - +3.3 after route, +5.49 after repair
+     - make from a clean clone on 8 threads: detailed route, first ECO round (stopped in its route step)
+     - -49.6 after route, -17.9 after the ECO round's route
+     - -254.3 after the ECO round
+     - +3.3 after route, +5.0 after the ECO round
      - 0 at global route
-     - 154 after detailed route
+     - 154 after detailed route, 1,269 after the ECO round
      - not read
      - not read
      - "Closure from a clean checkout: the tile"

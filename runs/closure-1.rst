@@ -78,14 +78,34 @@ its third with::
 
 ``route_eco.tcl`` cleared the wires of that pin's net
 (``g_analyzer[0].u_analyzer/_0940_``) and routed again from the first pass,
-which read 4,832 markers. The ECO rounds went on from there.
+which read 4,832 markers. Passes 1 to 4 brought that to 1,269 (1,065 of them
+metal spacing, 105 end-of-line keep-outs, 69 shorts), and the sixteen passes
+after them removed none. The round's extraction then read::
+
+    func  after  setup WNS -17.9 ps, TNS -254.3 ps, hold WNS 5.0 ps, 0 slew and 0 capacitance misses
+    ECO status, func: open changed 583 setup -17.9 hold 5.0 slew 0 capacitance 0 markers 1269 port 12.3
+
+So the repair's +5.06 ps on the routed wires it started from was lost by the
+new route of 440 nets, by 23 ps. The route step of the same round then began
+to route on from the 1,269 markers, and it was stopped there by the end of the
+working session, 3.5 hours into the ECO. Through the three ECO rounds of the
+working build, the first rounds likewise ended in markers that only the route
+step's fresh session cleared, and setup came back within two rounds.
 
 What was not run
 ----------------
 
-The ECO rounds had not ended when this record was written, so the tile's
-final report, GDS and views, its sign-off runs and every part of the top are
+The ECO rounds did not end, so the tile's final report, GDS and views, its sign-off runs and every part of the top are
 still to come from the same clone and build folder. The top's own build will
 start from its fixed outline, whose global route overflowed at the spine's
 foot in its scratch runs (record "The top at its fixed outline"). Detailed
 route figures here are the ECO's own extraction, not sign-off's.
+
+The stopped step leaves no 5_route.odb (make deletes a target whose recipe
+fails), so the next ``make`` in the same clone repeats the ECO rounds from the
+detailed route's database, which it keeps. A repair that reroutes 440 nets of
+the analyzers and engine costs a full router session each time on this tile,
+so the ECO is the slowest part of closure as it stands; a smaller first repair
+(more setup margin from the tree step, whose repair ended at +10.3 ps against
+-49.6 ps after detailed route) would shorten it.
+

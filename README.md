@@ -46,8 +46,10 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
   and `make views` writes the hand-off views.
 
 `make signoff` from a clean clone (record "Closure from a clean checkout: the
-tile") has rebuilt the tile through detailed route and its first ECO round,
-repeating the working build's figures at every stage it shares with it. The
+tile") has rebuilt the tile through detailed route and into its first ECO
+round, repeating the working build's figures at every stage it shares with it.
+That round's route ended at 1,269 markers and -17.9 ps of setup, and the run
+was stopped in the step that routes on from them. The
 top has not been rebuilt on the new floorplan, and no sign-off run has been
 made on the new layouts. signoff/pending lists what is open, each with its
 figure.
