@@ -87,8 +87,8 @@ after them removed none. The round's extraction then read::
 
 So the repair's +5.06 ps on the routed wires it started from was lost by the
 new route of 440 nets, by 23 ps. The route step of the same round then began
-to route on from the 1,269 markers, and it was stopped there by the end of the
-working session, 3.5 hours into the ECO. Through the three ECO rounds of the
+to route on from the 1,269 markers, and it was stopped there, 3.5 hours into
+the ECO. Through the three ECO rounds of the
 working build, the first rounds likewise ended in markers that only the route
 step's fresh session cleared, and setup came back within two rounds.
 
