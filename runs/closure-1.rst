@@ -88,9 +88,9 @@ after them removed none. The round's extraction then read::
 So the repair's +5.06 ps on the routed wires it started from was lost by the
 new route of 440 nets, by 23 ps. The route step of the same round then began
 to route on from the 1,269 markers, and it was stopped there, 3.5 hours into
-the ECO. Through the three ECO rounds of the
-working build, the first rounds likewise ended in markers that only the route
-step's fresh session cleared, and setup came back within two rounds.
+the ECO. In the working build the tile's first ECO route likewise stopped at
+1,196 markers, and the route step then took them to 0 (record "ECO routes of
+both levels").
 
 What was not run
 ----------------
