@@ -268,8 +268,8 @@ Some properties of the views are worth knowing:
   without input drivers, since write_timing_model folds the clock port's
   driver into every arc. They list ``VDD`` and ``VSS`` as inputs without arcs.
 * The SDC files are written by write_sdc, not copied. The committed mode SDC
-  places each port budget at the registers' mean clock arrival through a
-  helper of the sign-off installation, and write_sdc turns that into a
+  places each port budget at the registers' mean clock arrival through the
+  sign-off installation's ``at_mean_arrival`` procedure, and write_sdc turns that into a
   ``-reference_pin`` on the register nearest the mean at all three corners.
   The written files therefore need only the netlist, but they lose the
   comments, so the written reason of every timing exception stays in the

@@ -15,11 +15,12 @@ at SS and -27.2 ps hold from the inputs at FF on those unjudged paths.
 The change
 ----------
 
-Once the SDC has sourced the sign-off helper, the flat session replaces
-``at_mean_arrival`` with its own procedure. It measures the clock with the
-helper's own latency code, keeps the register clock pins whose instance sits
-in the top itself, averages their arrivals at the session's corner and picks
-the register nearest that mean as the reference pin, as the helper does. A
+Once the SDC has sourced the sign-off installation's sdc.tcl, the flat
+session replaces its ``at_mean_arrival`` with a procedure of its own. That
+procedure measures the clock with sdc.tcl's own latency code, keeps the
+register clock pins whose instance sits in the top itself, averages their
+arrivals at the session's corner and picks the register nearest that mean as
+the reference pin, as ``at_mean_arrival`` does. A
 clock that reaches no register of the top (``scan_clk1`` to ``scan_clk3`` in
 shift and capture) keeps the ideal edge, as in the top's sign-off. The report
 lists the mean of all registers, the mean of the top's own registers and the
@@ -40,7 +41,7 @@ The run
 Both levels' previous sign-off runs (``bira_top-workload`` and
 ``bira_tile-workload``, final.v and SS/FF SPEF) were used. The functional mode
 ran first (``--modes func --jobs 2``, 2,114 s), then shift and capture
-(``--modes "shift capture" --jobs 3``, 3,009 s) on a shared machine. The six
+(``--modes "shift capture" --jobs 3``, 3,009 s) on a machine busy with other runs. The six
 reports were then judged together by ``--summary-only``:
 
 ::

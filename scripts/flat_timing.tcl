@@ -146,7 +146,7 @@ if {!$ideal} {
 # Port budgets
 # The SDCs count their port budgets from at_mean_arrival, which flat would average over the tiles'
 # registers too. The top's sign-off reads the tiles as macros, so its mean covers the top's own
-# registers alone. Once the SDC has sourced the helper, at_mean_arrival is replaced by one that
+# registers alone. Once the SDC has sourced sdc.tcl, at_mean_arrival is replaced by one that
 # measures the clock the same way and then keeps only the registers placed in the top itself.
 proc own_arrivals {clock} {
   if {![info exists ::own_arrivals($clock)]} {

@@ -112,8 +112,8 @@ if {$step eq "liberty"} {
 
 # Constraints of one mode
 # The committed SDC places the port budgets at the registers' mean clock arrival, found in the
-# session by a helper of the sign-off installation. write_sdc turns that into a reference pin of
-# this netlist, so the written file needs neither the helper nor the database. The worst slacks
+# session by at_mean_arrival of the sign-off installation's sdc.tcl. write_sdc turns that into a
+# reference pin of this netlist, so the written file needs neither sdc.tcl nor the database. The worst slacks
 # go beside it for the check, which reads the written file on the netlist and the SPEF.
 if {$step eq "sdc"} {
   set mode $::env(BIRA_VIEWS_MODE)

@@ -49,34 +49,48 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
 tile") has rebuilt the tile through detailed route and into its first ECO
 round, repeating the working build's figures at every stage it shares with it.
 That round's route ended at 1,269 markers and -17.9 ps of setup, and the run
-was stopped in the step that routes on from them. The
-top has not been rebuilt on the new floorplan, and no sign-off run has been
-made on the new layouts. signoff/pending lists what is open, each with its
-figure.
+was stopped in the step that routes on from them.
 
-The table gives the last working builds' figures unless a row names a later
-run. They are from the previous top floorplan and tile tree.
+Open, each with its figure in signoff/pending:
 
-| target | specified | measured | run |
+- `make_signoff`: the tile's ECO rounds, its final report, GDS and views, the
+  whole top, every sign-off run on the new layouts and the project's scripts
+  on them. runs/signoff.csv must be recorded again from those runs.
+- `top_floorplan_band`: global route on the top's placement at its fixed
+  outline overflows 159 times at the spine's foot.
+- `top_shift_apb_hold`: a view-writing session read shift hold -15.8 ps from
+  `apb_paddr[11]` where sign-off read +17.4 ps, cause not found.
+- Release 1.0 waits for the closing run.
+
+Each figure below names the run that made it and its commit. Figures without
+a later run are from the last working builds, runs tile-eco-3 (RTL 9f40ffe,
+flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), whose whole
+sign-off runs are in the record "Port skew of the tile: a third ECO round"
+(figures committed at 7ca5696 and 4c6ef18). They are from the previous top
+floorplan and tile tree, and will be made again by the closing run.
+
+| target | specified | measured | run, commit |
 |---|---|---|---|
-| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload`, `bira_top-workload` run, record "Port skew of the tile: a third ECO round" |
+| throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload` in the `bira_top-workload` sign-off run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
-| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` and `bira_top-workload` runs, same record |
+| bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
+| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of 829a9a3; proofs record "Row count survivors of the top: a proof" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 36,272 synthesized, 32,331 logic cells placed | synthesis at RTL 70d15be; `bira_tile-workload` run, same record; specification "Sizes and margins" |
-| block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same |
-| top outline | at most 92,500 um2 | 92,384 um2 (193.86 x 476.55 um) placed; the signed-off top was 97,062 um2 | record "The top at its fixed outline" |
-| tile setup / hold, all modes | met | met (+7.2 ps / +5.2 ps) | `bira_tile-workload` run, same record |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` and `bira_tile-shift` runs, same record |
-| top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run, same record |
-| clock port skew | at most 41.65 ps | met: tile 41.5 ps at SS, top 26.3 ps at SS; new tile tree at most 12.5 ps from the mean after detailed route (ECO's extraction) | same runs; record "Closure from a clean checkout: the tile" |
-| clock pin slew, TT | at most 60 ps | met at both levels (tile 56.3 ps, top 59.8 ps) | same runs |
-| SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on both sign-off netlists, same record |
-| scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py on both routed netlists, record "Scan shift at the 5 ns scan clock" |
-| flat timing | every mode met | met in every mode and corner, the top's ports included (setup +0.2 ps to `res_data[56]`, hold +4.7 ps from `fail_valid[5]`; between registers +5.6 ps / +5.2 ps) | scripts/flat_timing.sh, record "Flat timing of the top's ports" |
-| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.90 mW with each tile at 3.632 mW); shift 0.597% (76.41 mW with each tile at its own 8.920 mW) | `bira_top-workload` and `bira_top-shift` runs, same record, 4 by 10 bumps |
-| static IR drop, both levels | 3% per rail at 1.25 times the power | 0.883% (shift, VDD), 0.740% (func, VDD) | scripts/ir_budget.py on the four sign-off runs, record "Static IR drop of both levels" |
-| DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran: 36 of 99 in the tile, 196 of 980 at the top; LVS as a wiring trace, since asap7 has no deck) | `bira_tile-workload` and `bira_top-workload` runs, record "Port skew of the tile: a third ECO round" |
+| tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 36,272 synthesized, 32,331 logic cells placed | synthesis of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
+| block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same syntheses |
+| top outline | at most 92,500 um2 | 92,384 um2 (193.86 x 476.55 um), placed; top-eco-2-final (RTL 70d15be, flow 8eb37c1) was 97,062 um2 | top-floorplan-1 at 82dd608, record "The top at its fixed outline" |
+| tile setup / hold, all modes | met | met (+7.2 ps / +5.2 ps) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` and `bira_tile-shift` runs of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
+| top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
+| clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
+| clock port skew, new tile tree | at most 41.65 ps | port registers within 12.5 ps of the mean after detailed route (ECO's extraction, not sign-off) | closure-tile-1 at cf8d088, record "Closure from a clean checkout: the tile" |
+| clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
+| SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
+| scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py at c1f677c on the routed netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Scan shift at the 5 ns scan clock" |
+| flat timing | every mode met | met in every mode and corner, the top's ports included (setup +0.2 ps to `res_data[56]`, hold +4.7 ps from `fail_valid[5]`; between registers +5.6 ps / +5.2 ps) | flat-timing-1, scripts/flat_timing.sh at 4e92dd5 on the sign-off netlists and SPEF of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Flat timing of the top's ports" |
+| static IR drop, top | 1.8% from the bumps | 0.452% (workload, 38.90 mW with each tile at 3.632 mW); shift 0.597% (76.41 mW with each tile at its own 8.920 mW) | `bira_top-workload` and `bira_top-shift` runs of top-eco-2-final (RTL 70d15be, flow 8eb37c1), 4 by 10 bumps |
+| static IR drop, both levels | 3% per rail at 1.25 times the power | 0.883% (shift, VDD), 0.740% (func, VDD) | scripts/ir_budget.py at ba35e93 on the four sign-off runs of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Static IR drop of both levels" |
+| DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran: 36 of 99 in the tile, 196 of 980 at the top; LVS as a wiring trace, since asap7 has no deck) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 
 ## Using the repository
 
