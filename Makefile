@@ -109,7 +109,9 @@ ECO_MODES_bira_top  ?= func shift
 ECO_MODES_bira_tile ?= func
 # ECO rounds run until one in which every mode is clean and changes nothing (flow/scripts/route_eco.tcl
 # writes each mode's status). A round that changes nothing while a mode is open stops make, and so
-# does a mode still open after the last round.
+# does a mode still open after the last round. Every ECO step rewrites 5_route.odb, so the rule's
+# target is 5_route.done, touched once the rounds end clean: a run stopped in its third ECO step
+# had left a 5_route.odb with 1,269 router markers that make took as finished.
 ECO_ROUNDS := 4
 
 # Routing to GDS of a level: global route, detailed route with fill cells, timing repair on the
@@ -130,7 +132,8 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(call stamp,$(
 $(call results,$(1))/5_3_fillcell.odb: $(call results,$(1))/5_1_grt.odb
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_2_route do-5_3_fillcell)
 
-$(call results,$(1))/5_route.odb: $(call results,$(1))/5_3_fillcell.odb $(call stamp,$(1),repair)
+$(call results,$(1))/5_route.done: $(call results,$(1))/5_3_fillcell.odb $(call stamp,$(1),repair)
+	rm -f $$@
 ifeq ($(ROUTE_REPAIR_$(1)),1)
 	for mode in func shift; do \
 	  $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) \
@@ -158,8 +161,9 @@ ifeq ($(ROUTE_ECO_$(1)),1)
 	  if [ $$$$round = $(ECO_ROUNDS) ]; then echo "ECO: still open after $(ECO_ROUNDS) rounds"; exit 1; fi; \
 	done
 endif
+	touch $$@
 
-$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
+$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.done
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-finish)
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-gds)
 endef
@@ -186,7 +190,7 @@ image-tile: $(TILE_REPORTS)/3_place.png
 abstract-tile: $(TILE_RESULTS)/bira_tile.lef
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 grt-tile: $(TILE_RESULTS)/5_1_grt.odb
-route-tile: $(TILE_RESULTS)/5_route.odb
+route-tile: $(TILE_RESULTS)/5_route.done
 final-tile: $(TILE_RESULTS)/6_final.gds
 views-tile: $(TILE_RESULTS)/bira_tile_typical.lib
 
@@ -263,7 +267,7 @@ place-top: $(TOP_REPORTS)/3_checks.done
 image-top: $(TOP_REPORTS)/3_place.png
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
-route-top: $(TOP_RESULTS)/5_route.odb
+route-top: $(TOP_RESULTS)/5_route.done
 final-top: $(TOP_RESULTS)/6_final.gds
 
 # The top reads the tile's views, which come from placement (abstract-tile) until the tile is

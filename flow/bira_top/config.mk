@@ -72,6 +72,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIRA_FLOW)/scripts/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven global placement keeps the buffers of its own repair (3,509 at an overflow of
+# 0.63) by default. They join no region, so the placer keeps them out of every region: 246 of the
+# counters' buffers went to the spine's first rows above the band, and global route overflowed
+# 159 times at the spine's foot. With 0 the placer's repair stays virtual, and the resize step
+# places the buffers beside their nets, inside the regions that top_region_cells.tcl gives them
+# (global route without overflow, run record "The top at its fixed outline").
+export GPL_KEEP_OVERFLOW      = 0
 # Slew and capacitance repaired with 10% to spare: one pin of the fourth route ended at 24.0 fF
 # (at most 23.04) after the repair on the routed wires.
 export SLEW_MARGIN            = 10
