@@ -306,8 +306,6 @@ pending list:
   rebuilt the tile through detailed route and into its first ECO round. The top
   has not been rebuilt at its fixed outline, and no sign-off run has been made
   on the new layouts.
-* The top's placement at its fixed outline overflowed global route at the foot
-  of the spine in its first run.
 * A view-writing session on the previous top read shift hold -15.8 ps at SS
   from ``apb_paddr[11]`` into the APB block, where the sign-off run and flat
   timing read +17.4 ps and +31.1 ps. The cause is not established.

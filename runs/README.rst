@@ -405,6 +405,18 @@ taps and fill.
      - not read
      - not read
      - "The top at its fixed outline", section "The spine's foot"
+   * - top-floorplan-3
+     - 3a25a9f
+     - bira_top
+     - placement without the placer's kept buffers: scratch to global route (3 threads), and make from a clean clone through global route after the tree (8 threads, working build's tile views)
+     - -107.7 at placement (scratch)
+     - -1,383.4 at placement (scratch)
+     - not read
+     - 0 (both)
+     - not run
+     - not read
+     - not read
+     - "The top at its fixed outline", section "The spine's foot: the placer's own buffers"
    * - closure-tile-1
      - 405d54a to cf8d088
      - bira_tile

@@ -262,3 +262,60 @@ as it should, and on every run above:
 It is not in scripts/check_floorplan.tcl, since it would fail the top's build
 until the foot is clear. The clock tree, detailed routing and sign-off were
 not run, and the output stage's four endpoints at -1.9 ps were not looked at.
+
+The spine's foot: the placer's own buffers
+------------------------------------------
+
+The counters' buffers at the spine's foot were not placed there by the
+legalizer. Timing-driven global placement runs the resizer once its overflow
+falls to 0.63 and, by default, keeps what it inserts:
+
+::
+
+    [INFO GPL-0101]    Iter: 177, overflow: 0.633, keep resizer changes at: 1, HPWL: 240917178
+    [INFO RSZ-0038] Inserted 3509 buffers in 674 nets.
+
+Those buffers join no region, and the placer keeps every cell that is not in
+a region's group out of it. The counters' buffers therefore went to the free
+rows nearest to the counters' region, the spine's first rows above the band:
+216 cells of ``u_counters`` lay above the band on the placement of the fixed
+outline, 246 on a scratch run that also moved the arbiter's select logic to
+the spine's foot (global route overflow 1,057).
+
+flow/bira_top/config.mk now sets ``GPL_KEEP_OVERFLOW = 0``, so the placer's
+repair passes stay virtual (``keep resizer changes at: 0``). The buffers then
+come from the resize step, which puts them on their nets, mostly inside the
+regions, and top_region_cells.tcl adds them to the group of the region they
+lie in before legalization, as it did before. Each run below is floorplan to
+detailed placement with the placement checks and global route on its
+3_place.odb (the flow's layer adjustments, no clock tree), with the routed
+tile's views of the working build:
+
+==========================================  =======  ===========  ====================  =========
+run                                         threads  counters'    3_place WNS, TNS      global
+                                                     cells above  (ps)                  route
+                                                     the band                           overflow
+==========================================  =======  ===========  ====================  =========
+fixed outline (before)                      3        216          -114.5, -906.7        147
+arbiter's select at the spine's foot        4        246          -109.8, -1,039.8      1,057
+``GPL_KEEP_OVERFLOW = 0``                   3        0            -107.7, -1,383.4      0
+both                                        3        not read     -256.0, -100,228.2    3,382
+==========================================  =======  ===========  ====================  =========
+
+The select at the spine's foot is not kept. On the third run every placement
+check passed (the same lines as above for the port stages, 4.4 to 4.6 um from
+their pins; the output stage 5.7 um, the result buffers 4.5 um), and its worst
+slack by unit at placement was -5.5 ps in the counters (89 endpoints), -17.7
+ps into the output stage (38) and -107.7 ps at the tiles' ``res_ready`` (28),
+all before the clock tree and its repair.
+
+The same scripts built by make on 8 threads from a clean clone at 3a25a9f,
+with the tile's views of the working build standing in for the tile, gave a
+global route without overflow after the clock tree and its repair:
+
+::
+
+    Total          2479217        570838           23.02%             0 /  0 /  0
+
+The placed picture, runs/pictures/bira_top_place.png, is ``make image-top`` on
+that placement. ``top_floorplan_band`` leaves signoff/pending.

@@ -16,8 +16,9 @@ The picture shows `bira_top` placed at its fixed outline of 193.86 by 476.55 um
 (record "The top at its fixed outline"), with the units of the top in colours:
 the port stages over their pins and the counters and APB block in the south
 band, the result buffers and spine stages against their tiles, and the
-arbiter's grant logic in the middle of the spine. It is a placement from a
-scratch run on the routed tile's views, not yet routed.
+arbiter's grant logic and the repeaters of the result words in the spine. It
+is `make image-top` on a placement that make built from a clean clone at
+3a25a9f, with the working build's tile views standing in for the tile.
 
 ## Status
 
@@ -32,9 +33,10 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
 97,062 um2) is over the 92,500 um2 that the limits now hold. Since then:
 
 - The top is placed at its fixed outline of 193.86 by 476.55 um, with every
-  unit held by its data through detailed placement. Global route on that
-  placement still overflowed at the spine's foot in its first run (record
-  "The top at its fixed outline").
+  unit held by its data through detailed placement, and global route on it
+  has no overflow: the placer's own buffers had filled the spine's foot and
+  are no longer kept (record "The top at its fixed outline", section "The
+  spine's foot: the placer's own buffers").
 - The tile's tree step balances its port registers against the mean of all
   registers, so the port skew has margin by construction (-13.4 to +10.0 ps at
   global route, at most 12.5 ps after detailed route, against 41.65 allowed).
@@ -56,8 +58,6 @@ Open, each with its figure in signoff/pending:
 - `make_signoff`: the tile's ECO rounds, its final report, GDS and views, the
   whole top, every sign-off run on the new layouts and the project's scripts
   on them. runs/signoff.csv must be recorded again from those runs.
-- `top_floorplan_band`: global route on the top's placement at its fixed
-  outline overflows 159 times at the spine's foot.
 - `top_shift_apb_hold`: a view-writing session read shift hold -15.8 ps from
   `apb_paddr[11]` where sign-off read +17.4 ps, cause not found.
 - Release 1.0 waits for the closing run.
