@@ -88,7 +88,7 @@ endef
 SYNTH_SETTINGS     := ^export (DESIGN|VERILOG|SYNTH|ABC|ADDER|ASAP7_USE_VT|CORNER |SDC_FILE|ADDITIONAL)
 FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE|DIE)|.*FLOORPLAN|FOOTPRINT|PDN|MACRO|.*ROUTING_LAYER)
 PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN|SLEW_MARGIN|CAP_MARGIN)
-CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD)
+CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_TREE_BALANCE|BIRA_REPAIR_HOLD)
 REPAIR_SETTINGS    := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD|BIRA_ECO)
 ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR)
 CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl timing_view.tcl port_balance.tcl)
@@ -178,7 +178,7 @@ $(eval $(call stage_stamp,bira_tile,synth,constraints/bira_tile/func.sdc,$(SYNTH
 $(eval $(call stage_stamp,bira_tile,floorplan,$(addprefix flow/scripts/,tile_die.tcl tile_pins.tcl scan_swap.tcl tile_pdn.tcl),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,place,$(COMMON_PLACE_HOOKS),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,cts,$(CTS_HOOKS),$(CTS_SETTINGS)))
-$(eval $(call stage_stamp,bira_tile,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,bira_tile,route,$(addprefix flow/scripts/,grt_layers.tcl grt_balance.tcl port_balance.tcl),$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,bira_tile,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(REPAIR_SETTINGS)))
 
 .PHONY: synth-tile floorplan-tile gp-tile place-tile image-tile abstract-tile cts-tile grt-tile route-tile final-tile views-tile

@@ -75,6 +75,10 @@ export PRE_CTS_TCL            = $(BIRA_FLOW)/scripts/cts_setup.tcl
 # Port registers balanced about the mean arrival of all registers after the tree (cts_repair.tcl,
 # port_balance.tcl)
 export BIRA_PORT_BALANCE      = 1
+# Free registers and gated branches balanced about the same mean first (cts_repair.tcl): the tree
+# left the 57 free registers 42.7 ps after it and some gated branches up to 53 ps before it, and
+# the free ones launched every failing setup path of the clean rebuild into gated ones.
+export BIRA_TREE_BALANCE      = 1
 export POST_CTS_TCL           = $(BIRA_FLOW)/scripts/cts_repair.tcl
 # Leaf clusters of the stock size left 64 ps of slew at TT on 18 pins of the pair registers' gated
 # clocks (limit 60), so leaf clusters are smaller.
@@ -103,4 +107,6 @@ export BIRA_ECO_ROUTE_END_ITERATION = 20
 # (port_late in port_balance.tcl). Sign-off allows 41.65 ps.
 export BIRA_ECO_PORT_LATE = 35
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
+# Free registers and gated branches balanced again on the global routes, with hold repaired there
+export POST_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_balance.tcl
 export SKIP_REPORT_METRICS = 1

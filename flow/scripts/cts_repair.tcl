@@ -13,6 +13,15 @@ if {![info exists ::clock_slew_done]} {
   source [file join [file dirname [info script]] clock_slew.tcl]
 }
 
+# Free registers and gated branches of a level that sets BIRA_TREE_BALANCE, balanced against the
+# mean of all of clk's registers ahead of the port registers, which then see the mean that stays
+# (free_balance and gate_balance in port_balance.tcl)
+if {[info exists ::env(BIRA_TREE_BALANCE)]} {
+  source [file join [file dirname [info script]] port_balance.tcl]
+  free_balance 15.0 20.0 {estimate_parasitics -placement}
+  gate_balance 15.0 20.0 tree_balance {estimate_parasitics -placement}
+}
+
 # Port registers of a level that sets BIRA_PORT_BALANCE, unless its own balance ran already (the top
 # balances in tile_balance.tcl). They are balanced against the mean of all of clk's registers, as
 # sign-off counts them. Balanced about their own mean, the tile's port registers sat 28 ps after

@@ -296,3 +296,179 @@ proc port_late {target update} {
     error "port_late: a port register still lies [format %.1f $latest] ps after the mean"
   }
 }
+
+# Free registers of clk, against the mean arrival of all of clk's registers. Nearly every register
+# of the tile sits behind a clock gate; the 57 that do not hang on a tree of their own, which the
+# tree builder balanced with seven delay buffers at its root and left 42.7 ps after the mean of all
+# registers on placement wires. They include the analyzers' written flags and the engine's success
+# flags, which launched every failing setup path of the tile's clean rebuild, into gated registers
+# (-19.6 ps at global route, -49.6 ps routed). Each free register that is not a port register and
+# lies more than target ps after the mean takes its clock from the input net of its leaf buffer
+# instead, one buffer earlier, where its own inputs keep margin ps beyond that buffer's delay. Hold
+# on its outputs is repaired after it.
+proc free_balance {target margin update} {
+  set all_pins [all_registers -clock clk -edge_triggered -clock_pins]
+  set mean [mean_arrival $all_pins]
+  set ports [dict create]
+  foreach pin [port_register_pins] {
+    dict set ports [get_full_name $pin] 1
+  }
+  set moved 0
+  set kept 0
+  foreach pin $all_pins {
+    if {[dict exists $ports [get_full_name $pin]] || [clock_gate_above $pin] ne {}} {
+      continue
+    }
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$offset <= $target} {
+      continue
+    }
+    set leaf [get_nets -of_objects $pin]
+    set buffer [clock_buffer_driver $leaf]
+    if {$buffer eq {}} {
+      continue
+    }
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set gain [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    set cell [get_cells -of_objects $pin]
+    set in_slack [pins_slack [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]]
+    if {$in_slack - $gain < $margin} {
+      incr kept
+      puts [format "Free balance: %s kept at %+.1f ps, its inputs have %.1f ps for %.1f ps" \
+        [get_full_name $pin] $offset $in_slack $gain]
+      continue
+    }
+    disconnect_pin $leaf $pin
+    connect_pin [get_nets -of_objects $input] $pin
+    incr moved
+  }
+  eval $update
+  sta::delays_invalid
+  set mean [mean_arrival $all_pins]
+  set low 1e9
+  set high -1e9
+  foreach pin $all_pins {
+    if {[clock_gate_above $pin] ne {}} continue
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  puts [format "Free balance: %d free registers moved one buffer up, %d kept, free registers %+.1f to %+.1f ps about the mean of all registers" \
+    $moved $kept $low $high]
+  return $moved
+}
+
+# The clock gate above a register's clock pin, through the tree's buffers, or nothing
+proc clock_gate_above {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return {}
+    }
+    set cell [get_cells -of_objects $drivers]
+    set ref [get_property $cell ref_name]
+    if {[string match ICG* $ref]} {
+      return $cell
+    }
+    if {![string match BUF* $ref]} {
+      return {}
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return {}
+}
+
+# Worst setup slack of some pins, or a large number where none is timed
+proc pins_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Gated branches of clk, against the mean arrival of all of clk's registers. The tree builder
+# balances a clock gate's branch against the free ones coarsely: on the tile's clean rebuild about
+# 400 registers behind the analyzers' entry gates stood 40 to 70 ps before the mean at global route,
+# and they captured every failing setup path there (-19.6 ps), while their own outputs had 186 ps
+# or more to spare. A gate whose registers' mean lies more than target ps before the mean of all
+# registers gets a clock buffer ahead of its clock pin, one load and about 15 ps at SS a round,
+# while its registers' outputs keep margin ps beyond the delay. Gates that clock a port register
+# are left to port_balance. No buffer goes on a gate's output (see above).
+# prepare runs ahead of each round's edits: on global routes the resizer's insert_buffer stops with
+# EST-0104 unless the parasitics are the placement's while it edits.
+proc gate_balance {target margin prefix update {prepare {}}} {
+  set all_pins [all_registers -clock clk -edge_triggered -clock_pins]
+  set ports [dict create]
+  foreach pin [port_register_pins] {
+    dict set ports [get_full_name $pin] 1
+  }
+  # Each gate of clk with its registers' clock pins
+  set groups [dict create]
+  foreach pin $all_pins {
+    set gate [clock_gate_above $pin]
+    if {$gate ne {}} {
+      dict lappend groups [get_full_name $gate] $pin
+    }
+  }
+  set skipped [dict create]
+  dict for {name pins} $groups {
+    foreach pin $pins {
+      if {[dict exists $ports [get_full_name $pin]]} {
+        dict set skipped $name 1
+        break
+      }
+    }
+  }
+  set added 0
+  set delayed [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set mean [mean_arrival $all_pins]
+    set early {}
+    dict for {name pins} $groups {
+      if {[dict exists $skipped $name]} continue
+      set offset [expr {[mean_arrival $pins] - $mean}]
+      if {$offset >= -$target} continue
+      set cells [get_cells -of_objects $pins]
+      set out_slack [pins_slack [get_pins -of_objects $cells -filter "direction == output"]]
+      if {$out_slack + $offset < $margin} {
+        # Delayed by -offset, the gate's outputs would keep less than margin
+        dict set skipped $name 1
+        puts [format "Gate balance: %s kept at %+.1f ps, its registers' outputs have %.1f ps" $name $offset $out_slack]
+        continue
+      }
+      lappend early $name
+    }
+    set changed [llength $early]
+    if {$changed} {
+      eval $prepare
+    }
+    foreach name $early {
+      set clock_pin [get_pins $name/CLK]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $clock_pin] \
+        -load_pins [list $clock_pin] -buffer_name ${prefix}_gate_$added -net_name ${prefix}_gate_net_$added
+      dict incr delayed $name
+      incr added
+    }
+    if {$changed == 0} {
+      break
+    }
+    eval $update
+    sta::delays_invalid
+  }
+  set mean [mean_arrival $all_pins]
+  set low 0.0
+  set high 0.0
+  dict for {name pins} $groups {
+    set offset [expr {[mean_arrival $pins] - $mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  puts [format "Gate balance: %d gates of clk, %d delayed by %d buffers, gated groups %.1f to %+.1f ps about the mean of all registers" \
+    [dict size $groups] [dict size $delayed] $added $low $high]
+  return $added
+}
