@@ -276,6 +276,15 @@ Some properties of the views are worth knowing:
   committed files (constraints/bira_top and constraints/bira_tile).
 * The tile's LEF and Liberty are the ones that the top was built and signed
   off with. The top's Liberty is written with exactly these tile views.
+* The view-writing sessions read the kit's sequential Liberty without the
+  condition on the clock gates' falling arc, as sign-off does. Read as the kit
+  gives it, a gate held open by ``scan_en`` passes no rising edge in OpenSTA,
+  so in shift mode every gated register goes unclocked. A session that read
+  the kit's files chose the shift SDC's reference pin from the free registers
+  alone and read hold -15.8 ps at SS from ``apb_paddr[11]``; with the mended
+  copies the same session on the same top reads +17.44 ps, sign-off's figure,
+  on sign-off's worst path. An integration timer that reads the kit's files
+  unchanged must mend them the same way before it times shift or capture.
 
 ``make views`` on the routed databases of runs tile-eco-3 and top-eco-2-final
 took 18 minutes on two threads. Its checks printed, among others:
@@ -306,6 +315,3 @@ pending list:
   rebuilt the tile through detailed route and into its first ECO round. The top
   has not been rebuilt at its fixed outline, and no sign-off run has been made
   on the new layouts.
-* A view-writing session on the previous top read shift hold -15.8 ps at SS
-  from ``apb_paddr[11]`` into the APB block, where the sign-off run and flat
-  timing read +17.4 ps and +31.1 ps. The cause is not established.

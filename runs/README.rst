@@ -417,6 +417,18 @@ taps and fill.
      - not read
      - not read
      - "The top at its fixed outline", section "The spine's foot: the placer's own buffers"
+   * - views-shift-1
+     - d78515f (before); the fix lands with the record
+     - bira_top
+     - view-writing session in shift mode on the routed top of top-eco-2-final, before and after the mended Liberty
+     - n/a
+     - n/a
+     - -15.8 before, +17.44 after (SS, shift)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - "Shift timing of the hand-off views"
    * - closure-tile-1
      - 405d54a to cf8d088
      - bira_tile
@@ -472,6 +484,7 @@ the top's ports judged, "Flat timing of the top's ports" (flat-timing-1.rst);
 the summed IR drop of both levels with drop maps, "Static IR drop of both
 levels" (ir-reports.rst), from the whole sign-off runs of the record "Port
 skew of the tile: a third ECO round"; the top at its fixed outline, "The top
-at its fixed outline" (top-floorplan-1.rst); the row count survivors, "Row count survivors of the top: a proof" (mutants-2.rst); and the tile
+at its fixed outline" (top-floorplan-1.rst); the row count survivors, "Row count survivors of the top: a proof" (mutants-2.rst); the tile
 rebuilt by make from a clean clone, "Closure from a clean checkout: the tile"
-(closure-1.rst).
+(closure-1.rst); and the shift timing of the hand-off views, "Shift timing of the hand-off
+views" (views-1.rst).

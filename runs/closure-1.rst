@@ -101,11 +101,113 @@ start from its fixed outline, whose global route overflowed at the spine's
 foot in its scratch runs (record "The top at its fixed outline"). Detailed
 route figures here are the ECO's own extraction, not sign-off's.
 
-The stopped step leaves no 5_route.odb (make deletes a target whose recipe
-fails), so the next ``make`` in the same clone repeats the ECO rounds from the
-detailed route's database, which it keeps. A repair that reroutes 440 nets of
-the analyzers and engine costs a full router session each time on this tile,
-so the ECO is the slowest part of closure as it stands; a smaller first repair
-(more setup margin from the tree step, whose repair ended at +10.3 ps against
--49.6 ps after detailed route) would shorten it.
+The stopped step did leave its 5_route.odb behind: every ECO step rewrites
+that file, and the run was stopped by the session's end, not by a signal that
+make acts on. The next ``make route-tile`` would have taken the database with
+1,269 markers as finished. The rule's target is now 5_route.done, which the
+recipe removes first and touches only once the rounds end clean.
 
+The route step, continued
+-------------------------
+
+The round's route step was started again by hand on that database with the
+command that make gives it (8 threads). Its first pass re-read every guide and
+ended at 551 markers after 20 minutes, and it was stopped in its second pass
+to free the cores for the runs below, since the balance of the next section
+replaces this tree. A repair that reroutes 440 nets costs a whole router
+session on this tile (its first pass visits the whole die, 20 minutes), so the
+ECO is the slowest part of closure; the fix below goes after the setup that
+it repairs.
+
+Where the setup goes
+--------------------
+
+One session read the routed database before the ECO twice, first on
+placement wires (the tree step's estimate) and then on the route's own
+extraction, for the worst path from ``written`` to an entry's row count
+(``g_analyzer[1]``, entry 13), at SS:
+
+======================================  ==============  ==============
+                                        placement       routed
+                                        wires           extraction
+======================================  ==============  ==============
+launch clock at ``written``             478.3 ps        479.6 ps
+capture clock at the row count          389.5 ps        391.3 ps
+data arrival                            1,106.3 ps      1,208.5 ps
+slack                                   +62.3 ps        -38.0 ps
+design WNS, TNS                         +10.2, 0.0 ps   -49.6, -13,350.8 ps
+======================================  ==============  ==============
+
+The clock is the same in both: the capture lies 88 ps before the launch. The
+data path is 102 ps longer routed, most of it in one OR3x1 (166 ps) on a long
+net of the store decision. Grouped by the clock gate above them, the tree
+step's database (placement wires) shows why the clock is skewed: 5,619 of the
+5,676 registers sit behind 185 clock gates, and the 57 free ones, among them
+the analyzers' ``written`` flags and the engine's ``success`` flags, hang on a
+tree of their own with seven delay buffers at its root, 42.7 ps after the mean
+arrival of all registers. The gated groups spread from -53.2 ps (the engine's
+pack gate) to +60 ps about that mean.
+
+Balance at the tree
+-------------------
+
+flow/scripts/port_balance.tcl has two new balances, which the tile's tree
+step (cts_repair.tcl, ``BIRA_TREE_BALANCE``) runs before the port registers'
+balance:
+
+* ``free_balance``: a free register that is not a port register and lies more
+  than 15 ps after the mean takes its clock one buffer up the tree, where its
+  inputs keep 20 ps beyond that buffer's delay.
+* ``gate_balance``: a clock gate whose registers' mean lies more than 15 ps
+  before the mean gets a buffer ahead of its clock pin, a round at a time,
+  while its registers' outputs keep 20 ps beyond the delay. Gates that clock a
+  port register are left to the port balance.
+
+A scratch run from this clone's placement (tree step and global route on 4
+threads, run b1) printed::
+
+    Free balance: 19 free registers moved one buffer up, 33 kept, free registers -6.1 to +51.0 ps about the mean of all registers
+    Gate balance: 185 gates of clk, 20 delayed by 21 buffers, gated groups -51.3 to +62.0 ps about the mean of all registers
+    Port balance: 119 port registers of clk, -12.9 to +14.6 ps about the mean of all registers, 10 buffers, 11 branches, 2 gates moved
+
+and at global route::
+
+    MEASURE 5_1_grt.odb: mean of 5676 registers 453.7 ps; port registers -12.2 to +15.0; worst clock pin slew 68.0 ps
+    MEASURE setup WNS -13.3 TNS -234.8 hold WNS 3.4
+
+against -19.6, -781.5 and +2.4 ps with the tree alone (worst clock pin slew
+62.6 ps). The 33 kept free registers are the first entry's counts and flags of
+each analyzer and the analyzers' status, whose inputs have no room. The worst paths now end behind the engine's pack
+gate, which the balance had brought within 15 ps on placement wires and which
+stood 55 ps early on the global routes: the tree step cannot see the skew that
+the routes give.
+
+Balance and repair on the global routes
+---------------------------------------
+
+flow/scripts/grt_balance.tcl runs after the stock global route step
+(``POST_GLOBAL_ROUTE_TCL`` of the tile). It balances the free registers and
+gated branches again on the global routes, routing every net again after each
+round, and then repairs setup with 20 ps to spare and hold with the flow's
+15 ps on the same parasitics, and writes the guides again. Two scratch
+sessions on run b1's global route tried its parts:
+
+=============================================================  ==========  ==========  =========
+session on run b1's global route                               setup WNS   TNS         hold WNS
+=============================================================  ==========  ==========  =========
+before                                                         -13.3 ps    -234.8 ps   +3.4 ps
+balanced (26 free registers moved, 9 gates delayed) and hold   -16.8 ps    -116.1 ps   +15.0 ps
+repaired (286 hold buffers)
+routed globally again, setup repaired with 10 ps to spare      +9.6 ps     0.0 ps      +15.0 ps
+(21 endpoints: 10 buffers, 24 cells resized) and hold (81)
+=============================================================  ==========  ==========  =========
+
+The flow's hook asks for 20 ps instead of 10, since detailed routing read the
+worst path 30 ps below its global route in the first clean run. Whether that
+margin survives detailed routing is the question of the second clean run.
+
+The second clean run
+--------------------
+
+``make signoff`` started from a new clone of d78515f with an empty build
+folder, on 8 threads. Its figures follow below as the stages end.

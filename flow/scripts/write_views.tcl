@@ -4,9 +4,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 set step $::env(BIRA_VIEWS_STEP)
-# The Liberty check reads the level's own views alone.
+# The Liberty check reads the level's own views alone. The other steps read the kit's Liberty as
+# sign-off does, with the clock gates' held-open condition dropped (timing_view.tcl): read as the kit
+# gives it, a gate held open by scan_en passes no rising edge, the shift mode's gated registers went
+# unclocked, and the shift SDC's port reference pin came from the free registers alone (hold -15.8 ps
+# at SS from apb_paddr[11] on the previous top, where sign-off read +17.44 ps).
 if {$step ne "check_liberty"} {
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  source [file join [file dirname [info script]] timing_view.tcl]
 }
 set design $::env(DESIGN_NAME)
 set views $::env(BIRA_VIEWS_DIR)

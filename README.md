@@ -58,8 +58,6 @@ Open, each with its figure in signoff/pending:
 - `make_signoff`: the tile's ECO rounds, its final report, GDS and views, the
   whole top, every sign-off run on the new layouts and the project's scripts
   on them. runs/signoff.csv must be recorded again from those runs.
-- `top_shift_apb_hold`: a view-writing session read shift hold -15.8 ps from
-  `apb_paddr[11]` where sign-off read +17.4 ps, cause not found.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
