@@ -90,7 +90,7 @@ FLOORPLAN_SETTINGS := ^export (BIRA_(UTIL|ASPECT|CORE|TILE|DIE)|.*FLOORPLAN|FOOT
 PLACE_SETTINGS     := ^export (.*PLACE|GPL|.*RESIZE|BIRA_SCAN|SLEW_MARGIN|CAP_MARGIN)
 CTS_SETTINGS       := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_TREE_BALANCE|BIRA_REPAIR_HOLD)
 REPAIR_SETTINGS    := ^export (.*CTS|BIRA_FLOW_SDC|.*SLACK_MARGIN|BIRA_HOLD_BUFFER_PERCENT|BIRA_PORT_BALANCE|BIRA_REPAIR_HOLD|BIRA_ECO)
-ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR)
+ROUTE_SETTINGS     := ^export (.*ROUTE|.*ROUTING|.*FILL|SKIP_INCREMENTAL_REPAIR|BIRA_GRT)
 CTS_HOOKS          := $(addprefix flow/scripts/,cts_setup.tcl cts_repair.tcl shift_hold.tcl clock_slew.tcl timing_view.tcl port_balance.tcl)
 TOP_CTS_HOOKS      := $(CTS_HOOKS) $(addprefix flow/scripts/,tile_balance.tcl tile_latency.tcl)
 
@@ -257,7 +257,7 @@ $(eval $(call stage_stamp,bira_top,synth,constraints/bira_top/flow.sdc constrain
 $(eval $(call stage_stamp,bira_top,floorplan,$(addprefix flow/scripts/,top_die.tcl top_pins.tcl top_tiles.tcl scan_swap.tcl top_pdn.tcl),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) $(addprefix flow/scripts/,top_release_regions.tcl top_region_cells.tcl top_place_repair.tcl),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,cts,$(TOP_CTS_HOOKS),$(CTS_SETTINGS)))
-$(eval $(call stage_stamp,bira_top,route,flow/scripts/grt_layers.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,route,$(addprefix flow/scripts/,grt_layers.tcl grt_balance.tcl port_balance.tcl),$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(REPAIR_SETTINGS)))
 
 .PHONY: synth-top floorplan-top place-top image-top cts-top grt-top route-top final-top

@@ -210,4 +210,21 @@ The second clean run
 --------------------
 
 ``make signoff`` started from a new clone of d78515f with an empty build
-folder, on 8 threads. Its figures follow below as the stages end.
+folder, on 8 threads, at 00:02. Synthesis and placement repeated the first
+run's figures (placement +13.4 ps). The tree step's balances printed the same
+figures as the scratch run b1 on 4 threads (19 free registers moved, 20 gates
+delayed by 21 buffers, port registers -12.9 to +14.6 ps), and its global
+route step printed::
+
+    Global route balance, before: setup WNS -13.3 ps, TNS -234.8 ps, hold WNS 3.4 ps
+    Free balance: 26 free registers moved one buffer up, 7 kept, free registers -5.0 to +57.3 ps about the mean of all registers
+    Gate balance: 185 gates of clk, 10 delayed by 10 buffers, gated groups -53.1 to +60.2 ps about the mean of all registers
+    Global route balance, balanced: setup WNS -11.3 ps, TNS -57.7 ps, hold WNS -5.8 ps
+    [INFO RSZ-0094] Found 78 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 19 buffers.
+    [INFO RSZ-0051] Resized 46 instances: 6 up, 0 up match, 0 down, 40 VT
+    [INFO RSZ-0032] Inserted 270 hold buffers.
+    Global route balance, repaired: setup WNS 20.0 ps, TNS 0.0 ps, hold WNS 15.0 ps
+
+so the tile enters detailed routing with 20 ps of setup and 15 ps of hold on
+its global routes, against -19.6 and +2.4 ps in the first run.

@@ -107,6 +107,8 @@ export BIRA_ECO_ROUTE_END_ITERATION = 20
 # (port_late in port_balance.tcl). Sign-off allows 41.65 ps.
 export BIRA_ECO_PORT_LATE = 35
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
-# Free registers and gated branches balanced again on the global routes, with hold repaired there
+# Free registers and gated branches balanced again on the global routes, and setup and hold
+# repaired there, setup with 20 ps to spare for detailed routing (grt_balance.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_balance.tcl
+export BIRA_GRT_SETUP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1

@@ -124,5 +124,10 @@ export DETAILED_ROUTE_END_ITERATION = 5
 # nets that the ECO cleared; the passes after them rip up nets at markers.
 export BIRA_ECO_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
+# Setup and hold repaired on the global routes (grt_balance.tcl), setup with 30 ps to spare: the
+# constraints' reference pin, chosen with both corners loaded, lay 34 ps after the slow corner's
+# mean arrival on the top's global routes, and sign-off judges each corner alone.
+export POST_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_balance.tcl
+export BIRA_GRT_SETUP_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(BIRA_FLOW)/scripts/final_rc.tcl

@@ -40,27 +40,10 @@ report_wns >> $::env(REPORTS_DIR)/4_cts_tree_tns.rpt
 
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 
-# At a level with tiles the tree stays as built and balanced during the repair. Setup repair swapped
-# the top's core clock trunk (its mux and six buffers) to SLVT, which brought the top's registers
-# about 100 ps closer to the tiles' clock pins than tile_balance.tcl had set them, and the spine
-# stages missed hold into the tiles' inputs by 62.1 ps at SS on the routed top.
-set tree {}
-set tiles [get_cells -quiet -hierarchical -filter "ref_name == bira_tile"]
-foreach inst [expr {[llength $tiles] ? [sta::network_leaf_instances] : {}}] {
-  set db_inst [sta::sta_to_db_inst $inst]
-  if {[[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch]} {
-    continue
-  }
-  set pins [$inst pin_iterator]
-  while {[$pins has_next]} {
-    set pin [$pins next]
-    if {[sta::pin_direction $pin] eq "output" && [sta::is_clock $pin]} {
-      lappend tree $db_inst
-      break
-    }
-  }
-  $pins finish
-}
+# At a level with tiles the tree stays as built and balanced during the repair (top_tree_cells in
+# port_balance.tcl).
+source [file join [file dirname [info script]] port_balance.tcl]
+set tree [top_tree_cells]
 foreach db_inst $tree {
   $db_inst setDoNotTouch 1
 }

@@ -1,13 +1,15 @@
-# Clock tree balance and timing repair on the global routes (POST_GLOBAL_ROUTE_TCL of the tile)
-# The tree step balances and repairs on placement wires. On the tile's clean rebuild its gated
-# branches came out early on the global routes all the same: the engine's pack gate, balanced at the
-# tree, stood 55 ps before the mean arrival of all of clk's registers and captured the worst setup
-# paths (-13.3 ps at global route, -19.6 ps without the tree step's balance). Here the free
-# registers and gated branches are balanced again on the global routes (free_balance and
-# gate_balance in port_balance.tcl), and setup and hold are repaired on the same parasitics, setup
-# with 20 ps to spare for detailed routing, which read the worst path 30 ps below its global route
-# before (run record "Closure from a clean checkout: the tile"). The stock step wrote the guides
-# before this hook, so they are written again.
+# Clock tree balance and timing repair on the global routes (POST_GLOBAL_ROUTE_TCL of both levels)
+# The tree step balances and repairs on placement wires, and the stock global route step repairs
+# nothing here (SKIP_INCREMENTAL_REPAIR, since its repair over every failing endpoint did not
+# converge on the tile). On placement wires the tile's worst path read +62.3 ps and -38.0 ps on
+# its routed wires (run record "Closure from a clean checkout: the tile"), and the top's output stage
+# missed res_data by 38.8 ps on its global routes after a clean tree step.
+# At a level that sets BIRA_TREE_BALANCE the free registers and gated branches are balanced again on
+# the global routes (free_balance and gate_balance in port_balance.tcl): the tile's engine pack gate,
+# balanced at the tree, stood 55 ps before the mean arrival of all of clk's registers there. Setup is
+# then repaired with BIRA_GRT_SETUP_MARGIN ps to spare for detailed routing and hold with the level's
+# HOLD_SLACK_MARGIN, on the same parasitics, with a level's clock tree kept as built
+# (top_tree_cells). The stock step wrote the guides before this hook, so they are written again.
 source [file join [file dirname [info script]] port_balance.tcl]
 
 proc grt_summary {label} {
@@ -16,21 +18,44 @@ proc grt_summary {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Each round of a balance legalizes its buffers and routes every net again: clock nets whose pins
-# connect_pin moved are not routed incrementally.
-set grt_update {
-  detailed_placement
-  global_route -congestion_iterations 30
-  estimate_parasitics -global_routing
-}
 estimate_parasitics -global_routing
+# The constraints are read again on the global routes, so that the port budgets count from the
+# register nearest the mean clock arrival there, as sign-off's at_mean_arrival finds it. The tree
+# step's database carries the pin that it chose on placement wires: on the top's global routes the
+# repair against that pin reached +14.0 ps, where the constraints read again gave -2.9 ps.
+set ::clock_tree_built 1
+read_sdc $::env(BIRA_FLOW_SDC)
+set_propagated_clock [all_clocks]
 grt_summary before
-free_balance 15.0 20.0 $grt_update
-gate_balance 15.0 20.0 grt_balance $grt_update {estimate_parasitics -placement}
-grt_summary balanced
+
+if {[info exists ::env(BIRA_TREE_BALANCE)]} {
+  # Each round of a balance legalizes its buffers and routes every net again: clock nets whose pins
+  # connect_pin moved are not routed incrementally.
+  set grt_update {
+    detailed_placement
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+  }
+  free_balance 15.0 20.0 $grt_update
+  gate_balance 15.0 20.0 grt_balance $grt_update {estimate_parasitics -placement}
+  grt_summary balanced
+}
+
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 300 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set tree [top_tree_cells]
+foreach db_inst $tree {
+  $db_inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin $::env(BIRA_GRT_SETUP_MARGIN) -repair_tns 100 -max_iterations 300 \
+  -skip_last_gasp
+if {[info exists ::env(BIRA_HOLD_BUFFER_PERCENT)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(BIRA_HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+foreach db_inst $tree {
+  $db_inst setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,11 +1,34 @@
 # Port register balance of the top's clk, after the tree and again on the routed wires
 
+# Mean clock arrival of clock pins, leaving out a pin without a finite arrival
 proc mean_arrival {pins} {
   set total 0.0
+  set count 0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
   }
-  return [expr {$total / [llength $pins]}]
+  if {$count == 0} {
+    error "mean_arrival: no clock pin with an arrival among [llength $pins]"
+  }
+  return [expr {$total / $count}]
+}
+
+# The clock pins of all of clk's registers as sign-off counts them, without the hardened blocks: at
+# the top the tiles' clock pins are registers of their views, and the mean of all registers with
+# them read -inf in the top's first balance against it.
+proc clk_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # Sign-off holds each register that a port of clk reaches within 41.65 ps (5% of the period) of
@@ -169,7 +192,7 @@ proc port_branch {pins mean prefix index} {
 proc port_balance {target prefix update {reference own}} {
   set port_pins [port_register_pins]
   if {$reference eq "all"} {
-    set reference_pins [all_registers -clock clk -edge_triggered -clock_pins]
+    set reference_pins [clk_register_pins]
   } elseif {$reference eq "own"} {
     set reference_pins $port_pins
   } else {
@@ -259,7 +282,7 @@ proc port_balance {target prefix update {reference own}} {
 # clknet_3_6__leaf_core_clk_regs; moved one buffer up, the latest port register read +32.4 ps.
 # The leaf and the buffer's input net change pins, so the ECO routes both again.
 proc port_late {target update} {
-  set all_pins [all_registers -clock clk -edge_triggered -clock_pins]
+  set all_pins [clk_register_pins]
   set mean [mean_arrival $all_pins]
   set moved 0
   foreach pin [port_register_pins] {
@@ -307,7 +330,7 @@ proc port_late {target update} {
 # instead, one buffer earlier, where its own inputs keep margin ps beyond that buffer's delay. Hold
 # on its outputs is repaired after it.
 proc free_balance {target margin update} {
-  set all_pins [all_registers -clock clk -edge_triggered -clock_pins]
+  set all_pins [clk_register_pins]
   set mean [mean_arrival $all_pins]
   set ports [dict create]
   foreach pin [port_register_pins] {
@@ -315,6 +338,7 @@ proc free_balance {target margin update} {
   }
   set moved 0
   set kept 0
+  set left [dict create]
   foreach pin $all_pins {
     if {[dict exists $ports [get_full_name $pin]] || [clock_gate_above $pin] ne {}} {
       continue
@@ -340,7 +364,21 @@ proc free_balance {target margin update} {
     }
     disconnect_pin $leaf $pin
     connect_pin [get_nets -of_objects $input] $pin
+    dict set left [get_full_name $buffer] [get_full_name $leaf]
     incr moved
+  }
+  # A leaf buffer whose registers all moved up drives nothing. Global route gives its one-pin net no
+  # guide, and detailed route stops at its output (DRT-0222 at clkbuf_3_3__f_core_clk_regs/Y in the
+  # second clean run), so it goes.
+  set block [ord::get_db_block]
+  set removed 0
+  dict for {buffer_name leaf_name} $left {
+    if {[llength [get_pins -quiet -of_objects [get_nets $leaf_name] -filter "direction == input"]]} {
+      continue
+    }
+    odb::dbInst_destroy [$block findInst $buffer_name]
+    odb::dbNet_destroy [$block findNet $leaf_name]
+    incr removed
   }
   eval $update
   sta::delays_invalid
@@ -353,8 +391,8 @@ proc free_balance {target margin update} {
     set low [expr {min($low, $offset)}]
     set high [expr {max($high, $offset)}]
   }
-  puts [format "Free balance: %d free registers moved one buffer up, %d kept, free registers %+.1f to %+.1f ps about the mean of all registers" \
-    $moved $kept $low $high]
+  puts [format "Free balance: %d free registers moved one buffer up, %d kept, %d leaf buffers left without a load removed, free registers %+.1f to %+.1f ps about the mean of all registers" \
+    $moved $kept $removed $low $high]
   return $moved
 }
 
@@ -402,7 +440,7 @@ proc pins_slack {pins} {
 # prepare runs ahead of each round's edits: on global routes the resizer's insert_buffer stops with
 # EST-0104 unless the parasitics are the placement's while it edits.
 proc gate_balance {target margin prefix update {prepare {}}} {
-  set all_pins [all_registers -clock clk -edge_triggered -clock_pins]
+  set all_pins [clk_register_pins]
   set ports [dict create]
   foreach pin [port_register_pins] {
     dict set ports [get_full_name $pin] 1
@@ -471,4 +509,30 @@ proc gate_balance {target margin prefix update {prepare {}}} {
   puts [format "Gate balance: %d gates of clk, %d delayed by %d buffers, gated groups %.1f to %+.1f ps about the mean of all registers" \
     [dict size $groups] [dict size $delayed] $added $low $high]
   return $added
+}
+
+# The clock tree's cells of a level with tiles, which its repairs keep as built and balanced. Setup
+# repair swapped the top's core clock trunk (its mux and six buffers) to SLVT, which brought the
+# top's registers about 100 ps closer to the tiles' clock pins than tile_balance.tcl had set them,
+# and the spine stages missed hold into the tiles' inputs by 62.1 ps at SS on the routed top. At a
+# level without tiles the list is empty.
+proc top_tree_cells {} {
+  set tree {}
+  set tiles [get_cells -quiet -hierarchical -filter "ref_name == bira_tile"]
+  foreach inst [expr {[llength $tiles] ? [sta::network_leaf_instances] : {}}] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch]} {
+      continue
+    }
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[sta::pin_direction $pin] eq "output" && [sta::is_clock $pin]} {
+        lappend tree $db_inst
+        break
+      }
+    }
+    $pins finish
+  }
+  return $tree
 }

@@ -58,7 +58,7 @@ proc eco_status {changed markers} {
   set port 0.0
   if {$::mode eq "func" && [env_var_exists_and_non_empty BIRA_ECO_PORT_LATE]} {
     source [file join $::eco_scripts port_balance.tcl]
-    set mean [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+    set mean [mean_arrival [clk_register_pins]]
     foreach pin [port_register_pins] {
       set offset [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
       set port [expr {max($port, $offset)}]
