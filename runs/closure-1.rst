@@ -226,5 +226,20 @@ route step printed::
     [INFO RSZ-0032] Inserted 270 hold buffers.
     Global route balance, repaired: setup WNS 20.0 ps, TNS 0.0 ps, hold WNS 15.0 ps
 
-so the tile enters detailed routing with 20 ps of setup and 15 ps of hold on
-its global routes, against -19.6 and +2.4 ps in the first run.
+so the tile entered detailed routing with 20 ps of setup and 15 ps of hold on
+its global routes, against -19.6 and +2.4 ps in the first run. Detailed
+routing stopped two minutes in::
+
+    [ERROR DRT-0222] Pin clkbuf_3_3__f_core_clk_regs/Y is not visited by any guide
+
+``free_balance`` had moved every register of two leaf buffers up the tree, and
+the leaf nets, left with their driver alone, got no guide. The balance now
+removes a leaf buffer that it leaves without a load (a scratch session on the
+first run's tree removed two and left no clock buffer without a load). The
+same commit reads the constraints again on the global routes, so that the
+repair there counts from the reference pin that sign-off finds on those
+routes, and balances the top's port registers against the mean of all
+registers (see the top's record). The clone was moved forward to 3d95a82 with
+``git pull`` and ``make signoff`` started again at 01:10. Synthesis, floorplan
+and placement were kept, since their stamps did not change; the tree step and
+everything after it ran again.

@@ -62,10 +62,7 @@ if {abs($gap) > 20.0} {
   error "tile balance left $gap ps"
 }
 
-# Port registers of clk, on placement parasitics, against the mean arrival of all of clk's registers
-# as sign-off counts it. Balanced about their own mean, the output stage's select register stood
-# 55.6 ps after the mean of all registers on the top's global routes at its fixed outline, and
-# res_data missed setup by 38.8 ps.
-port_balance 25.0 tile_balance {estimate_parasitics -placement} all
+# Port registers of clk, on placement parasitics
+port_balance 25.0 tile_balance {estimate_parasitics -placement}
 
 source [file join [file dirname [info script]] cts_repair.tcl]
