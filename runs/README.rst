@@ -417,6 +417,30 @@ taps and fill.
      - not read
      - not read
      - "The top at its fixed outline", section "The spine's foot: the placer's own buffers"
+   * - top-route-3 (topx)
+     - 3a25a9f
+     - bira_top
+     - make from a clean clone through detailed route and the first ECO round's reading (8 threads, working build's tile views)
+     - -38.8 at global route, -42.6 after detailed route
+     - -1,812.5 at global route
+     - -8.9 after detailed route
+     - 0
+     - 9 after detailed route
+     - not read
+     - not read
+     - "The top routed at its fixed outline"
+   * - top-grt-t1 to t3
+     - working tree before 3d95a82 (t1), 3d95a82 (t2), 245b94c (t3)
+     - bira_top
+     - tree step and global route with the repair on the global routes, from topx's placement (scratch, 6 threads)
+     - +6.0 on sign-off's reference (t3)
+     - 0.0 (t3)
+     - -2.6 at FF alone (t3)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - "The top routed at its fixed outline"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top

@@ -1,0 +1,84 @@
+The top routed at its fixed outline
+===================================
+
+The first detailed route of ``bira_top`` at its fixed outline of 193.86 by
+476.55 um, and the repair on its global routes that followed from it. The
+tile's views are the working build's (run tile-eco-3), since the tile's own
+clean rebuild had not reached its views; the tile's outline and pins are the
+same (84.51 by 109.89 um). Slack is the flow's func constraints at SS unless a
+corner is named.
+
+Make from a clean clone
+-----------------------
+
+``make route-top`` from a clean clone of 3a25a9f on 8 threads (run topx), with
+the working build's tile views standing in for the tile's own (``make -o`` on
+them), built synthesis, floorplan, placement and the tree with the flow's
+hooks. Global route had no overflow (record "The top at its fixed outline").
+The tree step inserted 5,966 hold buffers. Detailed route took 76 minutes in
+five passes (8,740, 1,730, 1,231, 122, 41, then 9 markers), and the first ECO
+round's repair session read::
+
+    ECO status, func: open changed 0 setup -42.6 hold -8.9 slew 3 capacitance 0 markers 9 port 0.0
+
+The ECO was stopped there to free the cores; its route would have been a
+whole router session (about 75 minutes on the top) a mode.
+
+Where the setup goes
+--------------------
+
+A session on the global routes of that run (the stock ``5_1_grt.odb``, the
+func constraints read again, both corners loaded) read setup WNS -38.8 ps and
+TNS -1,812.5 ps, all at the result ports. The worst path::
+
+    u_result_arbiter/u_output_stage/read_select$_SDFF_PN0_/CLK    892.0   (clock, +55.6 ps after the mean 836.4)
+    ...load_slew17497/Y (BUFx24, fanout 64)                     1106.0
+    u_result_arbiter/u_output_stage/_266_/Y (AOI21x1, 117 ps slew) 1256.6
+    res_data[55] (out)                                          1300.4
+    data required (reference pin u_lane_pipe0/u_spine_stage/data1[0], 870.6 ps)  1261.6
+    slack                                                        -38.8
+
+The output stage's select register launches late, and its select fans out to
+64 weak AOI21 gates ahead of the output buffers. No step of the flow repairs
+setup on the global routes (``SKIP_INCREMENTAL_REPAIR``), and the tree step's
+repair had seen the path on placement wires.
+
+Repair on the global routes
+---------------------------
+
+flow/scripts/grt_balance.tcl now runs after the stock global route step at
+both levels (``POST_GLOBAL_ROUTE_TCL``): it repairs setup with
+``BIRA_GRT_SETUP_MARGIN`` ps to spare (30 at the top) and hold with the level's
+margin on the global routes, keeps the top's clock tree as built, and writes
+the guides again. Three scratch runs from run topx's placement (tree step and
+global route on 6 threads, the same tile views) tried its forms: t1 on the
+working tree before 3d95a82, t2 at 3d95a82 and t3 at 245b94c. Each was then
+timed by a session that read the func constraints again on its global routes,
+with both corners, with SS alone and with FF alone, as sign-off reads one
+corner at a time:
+
+=====================================  ===================  ====================  ==================  ================
+run                                    repair's own         both corners          SS alone            FF alone
+                                       figures (setup,      (setup WNS, TNS,      (setup, hold)       (hold)
+                                       TNS, hold)           hold)
+=====================================  ===================  ====================  ==================  ================
+t1: constraints of the tree step,      +14.0, 0.0, +15.0    -2.9, -10.6, +15.0    -2.9, +25.3         not read
+port registers not balanced
+t2: constraints read again, port       -40.4, -379.3,       -57.1, -1,693.8,      -55.2, +7.3         not read
+registers about the mean of all        -13.8                -41.8
+t3: constraints read again, port       +8.0, 0.0, +14.9     +6.0, 0.0, -2.5       +6.0, +25.1         -2.6
+registers about their own mean
+=====================================  ===================  ====================  ==================  ================
+
+In t1 the port balance against the mean of all registers moved nothing: a
+tile's clock pin without an arrival made that mean -inf (the balance now
+leaves out the hardened blocks' pins, as sign-off does). In t2 it moved 20 clock gates
+and six branches up the tree (port registers -23.0 to +24.6 ps about that
+mean), and the repair started from -114.8 ps; that form is not kept. The flow
+is t3's. Its repair could not reach its 30 ps (the top's setup ends at +6.0 ps
+on sign-off's reference), and hold at FF alone reads -2.6 ps where the session
+with both corners read +14.9: the reference pin that ``at_mean_arrival``
+chooses with both corners loaded is not the one that it chooses at FF alone,
+and the repair saw the first. Both stand open.
+
+The detailed route of t3 started at 01:48 on 6 threads; its figures follow.

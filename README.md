@@ -38,20 +38,25 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
   are no longer kept (record "The top at its fixed outline", section "The
   spine's foot: the placer's own buffers").
 - The tile's tree step balances its port registers against the mean of all
-  registers, so the port skew has margin by construction (-13.4 to +10.0 ps at
-  global route, at most 12.5 ps after detailed route, against 41.65 allowed).
+  registers, so the port skew has margin by construction (-12.9 to +14.6 ps
+  at the tree, against 41.65 allowed). It also balances the 57 free
+  registers and the 185 gated branches against that mean, and both levels
+  balance again and repair setup and hold on their global routes
+  (flow/scripts/grt_balance.tcl), with setup margin for detailed routing: the
+  tile enters detailed routing at +18.6 ps of setup and +14.6 ps of hold, where
+  the first clean rebuild entered at -19.6 and +2.4 ps and left it at -49.6 ps
+  (record "Closure from a clean checkout: the tile").
+- The top's first detailed route at its fixed outline (on the working build's
+  tile views) read -42.6 ps of setup at the result ports. Repaired on its
+  global routes, the top reads +6.0 ps of setup on sign-off's reference, and
+  hold at FF alone -2.6 ps (record "The top routed at its fixed outline").
 - ECO rounds on the routed wires are a make stage that ends when every mode is
   clean and changes nothing, and every layout stage runs on 8 threads pinned in
   the Makefile.
 - The STIL protocol shifts at the specified 5 ns, flat timing judges every
   path, the summed IR drop of both levels is checked at 1.25 times the power,
-  and `make views` writes the hand-off views.
-
-`make signoff` from a clean clone (record "Closure from a clean checkout: the
-tile") has rebuilt the tile through detailed route and into its first ECO
-round, repeating the working build's figures at every stage it shares with it.
-That round's route ended at 1,269 markers and -17.9 ps of setup, and the run
-was stopped in the step that routes on from them.
+  and `make views` writes the hand-off views, whose shift timing now equals
+  sign-off's (record "Shift timing of the hand-off views").
 
 Open, each with its figure in signoff/pending:
 
