@@ -110,7 +110,7 @@ synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
 `.ci/run` on a clean clone of commit 829a9a3, with an empty HOME, passed 15 of
 15 steps in 19 minutes on a machine that was also routing the tile on 8
-threads. The bench's count run takes every lane's FAILS counter past bit 19 in
+threads, and CI's own run on the landing of 5d94f95 took 1,192 s. The bench's count run takes every lane's FAILS counter past bit 19 in
 about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
