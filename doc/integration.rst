@@ -311,7 +311,7 @@ power) come from the last signed-off layouts, whose top had a larger outline
 the current flow. These items stand open in the sign-off configuration's
 pending list:
 
-* ``make signoff`` has not run to its end. A run from a clean checkout has
+* ``make signoff`` has not run to its end. Two runs from a clean checkout have
   rebuilt the tile through detailed route and into its first ECO round. The top
-  has not been rebuilt at its fixed outline, and no sign-off run has been made
-  on the new layouts.
+  has been routed at its fixed outline only in a scratch run on the previous
+  tile's views, and no sign-off run has been made on the new layouts.

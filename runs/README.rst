@@ -441,6 +441,30 @@ taps and fill.
      - not read
      - not read
      - "The top routed at its fixed outline"
+   * - top-route-3 (t3 routed)
+     - 245b94c
+     - bira_top
+     - detailed route of t3's global routes (scratch, 6 threads), own extraction, both corners
+     - -8.2
+     - -21.6
+     - +4.1
+     - 0
+     - 7 markers
+     - not read
+     - not read
+     - "The top routed at its fixed outline", section "Detailed route of t3"
+   * - closure-tile-2
+     - d78515f, then 3d95a82 from the tree step
+     - bira_tile
+     - make signoff from a clean clone on 8 threads: detailed route and the first ECO round's repair (its route still running at the landing)
+     - +18.6 at global route, -4.6 after detailed route
+     - -5.1 after detailed route
+     - +14.6 at global route, +9.1 after detailed route
+     - 0
+     - 174 after detailed route
+     - not read
+     - not read
+     - "Closure from a clean checkout: the tile", section "The second clean run"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top
@@ -510,5 +534,7 @@ levels" (ir-reports.rst), from the whole sign-off runs of the record "Port
 skew of the tile: a third ECO round"; the top at its fixed outline, "The top
 at its fixed outline" (top-floorplan-1.rst); the row count survivors, "Row count survivors of the top: a proof" (mutants-2.rst); the tile
 rebuilt by make from a clean clone, "Closure from a clean checkout: the tile"
-(closure-1.rst); and the shift timing of the hand-off views, "Shift timing of the hand-off
-views" (views-1.rst).
+(closure-1.rst), with its second clean run; the top's first detailed route at
+its fixed outline and its repair on the global routes, "The top routed at its
+fixed outline" (top-route-3.rst); and the shift timing of the hand-off views,
+"Shift timing of the hand-off views" (views-1.rst).

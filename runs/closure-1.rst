@@ -243,3 +243,29 @@ registers (see the top's record). The clone was moved forward to 3d95a82 with
 ``git pull`` and ``make signoff`` started again at 01:10. Synthesis, floorplan
 and placement were kept, since their stamps did not change; the tree step and
 everything after it ran again.
+
+The tree step gave the same figures as before (the free balance now also
+removed one leaf buffer left without a load). On the global routes, with the
+constraints read again, the hook printed::
+
+    Global route balance, before: setup WNS -15.6 ps, TNS -273.4 ps, hold WNS 6.3 ps
+    Free balance: 3 free registers moved one buffer up, 30 kept, 0 leaf buffers left without a load removed, free registers -9.5 to +47.6 ps about the mean of all registers
+    Gate balance: 185 gates of clk, 11 delayed by 11 buffers, gated groups -54.7 to +60.2 ps about the mean of all registers
+    Global route balance, balanced: setup WNS -15.6 ps, TNS -123.4 ps, hold WNS -5.5 ps
+    [INFO RSZ-0094] Found 359 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 286 hold buffers.
+    Global route balance, repaired: setup WNS 18.6 ps, TNS 0.0 ps, hold WNS 14.6 ps
+
+Detailed route took 101 minutes on 8 threads in four passes (20,378, 5,178,
+4,085, then 174 markers). The first ECO round's repair session read, on the
+route's own extraction::
+
+    func  before setup WNS -4.6 ps, TNS -5.1 ps, hold WNS 9.1 ps, 18 slew and 0 capacitance misses
+    ECO status, func: open changed 0 setup -4.6 hold 9.1 slew 18 capacitance 0 markers 174 port 15.0
+
+against -49.6 ps, TNS -13,350.8 ps, hold +3.3 ps and 40 slew misses in the
+first run at the same point. The tile lost 23 ps of setup from its global
+routes to detailed route, where the first run lost 30; the 20 ps of margin
+did not cover all of it. The port registers stood within 15.0 ps of the mean
+of all registers. The round's repair changed 9 cells (4 slew misses, 11 setup
+endpoints) and routed 26 nets again, and its route started at 03:27.

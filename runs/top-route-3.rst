@@ -81,4 +81,27 @@ with both corners read +14.9: the reference pin that ``at_mean_arrival``
 chooses with both corners loaded is not the one that it chooses at FF alone,
 and the repair saw the first. Both stand open.
 
-The detailed route of t3 started at 01:48 on 6 threads; its figures follow.
+Detailed route of t3
+--------------------
+
+t3's global routes were routed in detail on 6 threads, beside the tile's clean
+rebuild on 8 (108 minutes, six passes: 9,070, 1,663, 1,154, 71, 7, then 7
+markers). A session on the result, extracted with the kit's rules and the
+func constraints read again with both corners, read::
+
+    ROUTED slow fast func setup WNS -8.2 TNS -21.6 hold 4.1
+
+against -42.6 ps of setup and -8.9 ps of hold after run topx's detailed route.
+The result ports pass; the worst endpoints are the output stage's data
+registers (-8.2 ps into ``data0[12]``) and one counter (-3.3 ps), and the
+worst hold is +4.1 ps into a counter's fail event. The shift mode, the single
+corners, the ECO and sign-off were not run on it, and the 7 markers remain.
+
+What is open
+------------
+
+The top's setup margin on its global routes stops short of its 30 ps, and
+detailed routing took 14 ps of it (+6.0 to -8.2 ps). Hold at FF alone reads
+-2.6 ps on the global routes where the repair, with both corners loaded, saw
++14.9 ps. Both need the repair to see sign-off's reference at each corner, or
+more margin where it cannot, and the top's ECO rounds then have less to do.

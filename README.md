@@ -58,11 +58,24 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
   and `make views` writes the hand-off views, whose shift timing now equals
   sign-off's (record "Shift timing of the hand-off views").
 
+`make signoff` from a clean clone ran twice (record "Closure from a clean
+checkout: the tile"). The first rebuilt the tile with the same synthesis,
+placement and global-route figures as the working build and left detailed
+route at -49.6 ps of setup. The second, with the balances and the repair on
+the global routes, left it at -4.6 ps of setup, +9.1 ps of hold, 18 slew
+misses and 174 router markers, and its first ECO round was still routing when
+the session ended. A scratch run routed the top at its fixed outline on the
+working build's tile views to -8.2 ps of setup and +4.1 ps of hold (record
+"The top routed at its fixed outline").
+
 Open, each with its figure in signoff/pending:
 
 - `make_signoff`: the tile's ECO rounds, its final report, GDS and views, the
-  whole top, every sign-off run on the new layouts and the project's scripts
-  on them. runs/signoff.csv must be recorded again from those runs.
+  whole top on them, every sign-off run on the new layouts and the project's
+  scripts on them. runs/signoff.csv must be recorded again from those runs.
+  An ECO round costs a whole router session on either level (the tile's first
+  pass alone takes 20 minutes), so the margin on the global routes decides how
+  long closure takes.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
@@ -77,7 +90,7 @@ floorplan and tile tree, and will be made again by the closing run.
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload` in the `bira_top-workload` sign-off run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of 829a9a3; proofs record "Row count survivors of the top: a proof" |
+| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of c896c96; proofs record "Row count survivors of the top: a proof" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 36,272 synthesized, 32,331 logic cells placed | synthesis of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same syntheses |
@@ -86,7 +99,9 @@ floorplan and tile tree, and will be made again by the closing run.
 | tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` and `bira_tile-shift` runs of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| clock port skew, new tile tree | at most 41.65 ps | port registers within 12.5 ps of the mean after detailed route (ECO's extraction, not sign-off) | closure-tile-1 at cf8d088, record "Closure from a clean checkout: the tile" |
+| clock port skew, new tile tree | at most 41.65 ps | port registers within 15.0 ps of the mean after detailed route (ECO's extraction, not sign-off) | closure-tile-2 at 3d95a82, record "Closure from a clean checkout: the tile" |
+| tile setup / hold after detailed route, new flow | met | -4.6 ps / +9.1 ps (ECO's extraction, before its first round; not sign-off) | closure-tile-2 at 3d95a82, same record |
+| top setup / hold after detailed route, fixed outline | met | -8.2 ps / +4.1 ps (func, both corners, own extraction; not sign-off) | top-route-3 run t3 at 245b94c on the working build's tile views, record "The top routed at its fixed outline" |
 | clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py at c1f677c on the routed netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Scan shift at the 5 ns scan clock" |
@@ -108,9 +123,10 @@ small cases of their own, the proofs of the surviving mutants, `bira_tile` throu
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
-`.ci/run` on a clean clone of commit 829a9a3, with an empty HOME, passed 15 of
-15 steps in 19 minutes on a machine that was also routing the tile on 8
-threads, and CI's own run on the landing of 5d94f95 took 1,192 s. The bench's count run takes every lane's FAILS counter past bit 19 in
+`.ci/run` on a clean clone of commit c896c96, with an empty HOME and at a
+lower priority, passed 15 of 15 steps in 20 minutes 19 s on a machine that was
+also routing the tile on 8 threads and the top on 6, and CI's own run on the
+landing of 5d94f95 took 1,192 s. The bench's count run takes every lane's FAILS counter past bit 19 in
 about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
