@@ -102,16 +102,16 @@ foot in its scratch runs (record "The top at its fixed outline"). Detailed
 route figures here are the ECO's own extraction, not sign-off's.
 
 The stopped step did leave its 5_route.odb behind: every ECO step rewrites
-that file, and the run was stopped by the session's end, not by a signal that
-make acts on. The next ``make route-tile`` would have taken the database with
+that file, and the run was stopped from outside, not by a signal that make
+acts on. The next ``make route-tile`` would have taken the database with
 1,269 markers as finished. The rule's target is now 5_route.done, which the
 recipe removes first and touches only once the rounds end clean.
 
 The route step, continued
 -------------------------
 
-The round's route step was started again by hand on that database with the
-command that make gives it (8 threads). Its first pass re-read every guide and
+The round's route step was started again on that database, outside make, with
+the command that make gives it (8 threads). Its first pass re-read every guide and
 ended at 551 markers after 20 minutes, and it was stopped in its second pass
 to free the cores for the runs below, since the balance of the next section
 replaces this tree. A repair that reroutes 440 nets costs a whole router

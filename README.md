@@ -40,8 +40,8 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
 - The tile's tree step balances its port registers against the mean of all
   registers, so the port skew has margin by construction (-12.9 to +14.6 ps
   at the tree, against 41.65 allowed). It also balances the 57 free
-  registers and the 185 gated branches against that mean, and both levels
-  balance again and repair setup and hold on their global routes
+  registers and the 185 gated branches against that mean and balances them
+  again on its global routes, where both levels now repair setup and hold
   (flow/scripts/grt_balance.tcl), with setup margin for detailed routing: the
   tile enters detailed routing at +18.6 ps of setup and +14.6 ps of hold, where
   the first clean rebuild entered at -19.6 and +2.4 ps and left it at -49.6 ps
@@ -64,7 +64,7 @@ placement and global-route figures as the working build and left detailed
 route at -49.6 ps of setup. The second, with the balances and the repair on
 the global routes, left it at -4.6 ps of setup, +9.1 ps of hold, 18 slew
 misses and 174 router markers, and its first ECO round was still routing when
-the session ended. A scratch run routed the top at its fixed outline on the
+the run was stopped. A scratch run routed the top at its fixed outline on the
 working build's tile views to -8.2 ps of setup and +4.1 ps of hold (record
 "The top routed at its fixed outline").
 
