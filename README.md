@@ -76,6 +76,9 @@ Open, each with its figure in signoff/pending:
   An ECO round costs a whole router session on either level (the tile's first
   pass alone takes 20 minutes), so the margin on the global routes decides how
   long closure takes.
+- `top_grt_reference`: the repair on the top's global routes counts the port
+  budgets from the reference pin chosen with both corners loaded, and reads
+  hold +14.9 ps where FF alone reads -2.6 ps.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
