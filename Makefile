@@ -114,6 +114,15 @@ ECO_MODES_bira_tile ?= func
 # had left a 5_route.odb with 1,269 router markers that make took as finished.
 ECO_ROUNDS := 4
 
+# Repair on the global routes at one corner alone (flow/scripts/grt_corner_repair.tcl), hold at FF
+# and then setup at SS, after the repair of grt_balance.tcl with both corners loaded. Sign-off times
+# a corner at a time, and the top's port budgets count from another register at each: on the top's
+# global routes hold at FF alone went from -2.6 to +14.0 ps and setup at SS alone from +6.0 to
+# +23.8 ps (run record "The top routed at its fixed outline"). The route target is 5_1_grt.done,
+# touched once every session of the step has written its database.
+GRT_CORNER_REPAIR_bira_top  ?= 1
+GRT_CORNER_REPAIR_bira_tile ?= 0
+
 # Routing to GDS of a level: global route, detailed route with fill cells, timing repair on the
 # routed database (route_repair.tcl), final report and GDS. Each step starts from the database
 # that the one before it saved.
@@ -125,11 +134,18 @@ $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(call stamp,$(
 	$$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/shift_hold.tcl) \
 	  RUN_LOG_NAME_STEM=4_2_shift_hold BIRA_SHIFT_SDC=$(abspath constraints/$(1)/shift.sdc))
 
-$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(call stamp,$(1),route)
+$(call results,$(1))/5_1_grt.done: $(call results,$(1))/4_cts.odb $(call stamp,$(1),route)
 	rm -f $(call results,$(1))/5_*
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_1_grt)
+ifeq ($(GRT_CORNER_REPAIR_$(1)),1)
+	for corner in fast slow; do \
+	  $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/grt_corner_repair.tcl) \
+	    RUN_LOG_NAME_STEM=5_1_grt_$$$$corner CORNERS=$$$$corner) || exit 1; \
+	done
+endif
+	touch $$@
 
-$(call results,$(1))/5_3_fillcell.odb: $(call results,$(1))/5_1_grt.odb
+$(call results,$(1))/5_3_fillcell.odb: $(call results,$(1))/5_1_grt.done
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_2_route do-5_3_fillcell)
 
 $(call results,$(1))/5_route.done: $(call results,$(1))/5_3_fillcell.odb $(call stamp,$(1),repair)
@@ -189,7 +205,7 @@ gp-tile: $(TILE_REPORTS)/synth_cells_by_unit.rpt $(TILE_REPORTS)/3_gp_checks.don
 image-tile: $(TILE_REPORTS)/3_place.png
 abstract-tile: $(TILE_RESULTS)/bira_tile.lef
 cts-tile: $(TILE_RESULTS)/4_cts.odb
-grt-tile: $(TILE_RESULTS)/5_1_grt.odb
+grt-tile: $(TILE_RESULTS)/5_1_grt.done
 route-tile: $(TILE_RESULTS)/5_route.done
 final-tile: $(TILE_RESULTS)/6_final.gds
 views-tile: $(TILE_RESULTS)/bira_tile_typical.lib
@@ -257,7 +273,7 @@ $(eval $(call stage_stamp,bira_top,synth,constraints/bira_top/flow.sdc constrain
 $(eval $(call stage_stamp,bira_top,floorplan,$(addprefix flow/scripts/,top_die.tcl top_pins.tcl top_tiles.tcl scan_swap.tcl top_pdn.tcl),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) $(addprefix flow/scripts/,top_release_regions.tcl top_region_cells.tcl top_place_repair.tcl),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,cts,$(TOP_CTS_HOOKS),$(CTS_SETTINGS)))
-$(eval $(call stage_stamp,bira_top,route,$(addprefix flow/scripts/,grt_layers.tcl grt_balance.tcl port_balance.tcl),$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,route,$(addprefix flow/scripts/,grt_layers.tcl grt_balance.tcl grt_corner_repair.tcl port_balance.tcl),$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(REPAIR_SETTINGS)))
 
 .PHONY: synth-top floorplan-top place-top image-top cts-top grt-top route-top final-top
@@ -266,7 +282,7 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_REPORTS)/3_checks.done
 image-top: $(TOP_REPORTS)/3_place.png
 cts-top: $(TOP_RESULTS)/4_cts.odb
-grt-top: $(TOP_RESULTS)/5_1_grt.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.done
 route-top: $(TOP_RESULTS)/5_route.done
 final-top: $(TOP_RESULTS)/6_final.gds
 

@@ -315,7 +315,3 @@ pending list:
   rebuilt the tile through detailed route and into its first ECO round. The top
   has been routed at its fixed outline only in a scratch run on the previous
   tile's views, and no sign-off run has been made on the new layouts.
-* The flow's repair on the top's global routes counts the port budgets from
-  the reference pin chosen with both corners loaded, where sign-off chooses
-  one a corner; on the scratch run's global routes hold read -2.6 ps at FF
-  alone.

@@ -97,11 +97,33 @@ registers (-8.2 ps into ``data0[12]``) and one counter (-3.3 ps), and the
 worst hold is +4.1 ps into a counter's fail event. The shift mode, the single
 corners, the ECO and sign-off were not run on it, and the 7 markers remain.
 
+A corner at a time
+------------------
+
+flow/scripts/grt_corner_repair.tcl repairs on the global routes in a session
+with one corner loaded, reading the constraints again there, as sign-off
+reads them: hold at FF, then setup at SS. On t3's global routes (run t4, the
+sessions on 4 threads):
+
+::
+
+    Global route repair at fast alone, before: setup WNS 161.8 ps, TNS 0.0 ps, hold WNS -2.6 ps
+    Global route repair at fast alone, repaired: setup WNS 161.8 ps, TNS 0.0 ps, hold WNS 14.8 ps
+    Global route repair at slow alone, before: setup WNS -11.3 ps, TNS -27.0 ps, hold WNS 25.1 ps
+    Global route repair at slow alone, repaired: setup WNS 23.8 ps, TNS 0.0 ps, hold WNS 25.1 ps
+
+278 hold buffers at FF cost 17 ps of setup at SS, which the SS session then
+repaired (2 buffers, 56 cells resized). A session at FF alone on the result
+read hold +14.0 ps and setup +165.7 ps. The Makefile now runs both sessions
+after the top's global route step (``GRT_CORNER_REPAIR_bira_top``); the route
+stage's target is 5_1_grt.done, touched once every session has written its
+database. The step has not yet run by make, and t4 was not routed in detail.
+
 What is open
 ------------
 
-The top's setup margin on its global routes stops short of its 30 ps, and
-detailed routing took 14 ps of it (+6.0 to -8.2 ps). Hold at FF alone reads
--2.6 ps on the global routes where the repair, with both corners loaded, saw
-+14.9 ps. Both need the repair to see sign-off's reference at each corner, or
-more margin where it cannot, and the top's ECO rounds then have less to do.
+On t3, without the sessions a corner at a time, detailed routing took 14 ps
+of the top's setup (+6.0 to -8.2 ps). With them the top enters detailed
+routing at +23.8 ps of setup at SS and +14.0 ps of hold at FF on sign-off's
+references; whether that survives detailed routing, the shift mode and
+sign-off is not yet known.

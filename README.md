@@ -48,8 +48,10 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
   (record "Closure from a clean checkout: the tile").
 - The top's first detailed route at its fixed outline (on the working build's
   tile views) read -42.6 ps of setup at the result ports. Repaired on its
-  global routes, the top reads +6.0 ps of setup on sign-off's reference, and
-  hold at FF alone -2.6 ps (record "The top routed at its fixed outline").
+  global routes with both corners loaded, the top reads +6.0 ps of setup on
+  sign-off's reference and hold at FF alone -2.6 ps; repaired again a corner
+  at a time, as sign-off reads it, +23.8 ps of setup at SS and +14.0 ps of hold
+  at FF, in a scratch run (record "The top routed at its fixed outline").
 - ECO rounds on the routed wires are a make stage that ends when every mode is
   clean and changes nothing, and every layout stage runs on 8 threads pinned in
   the Makefile.
@@ -76,9 +78,6 @@ Open, each with its figure in signoff/pending:
   An ECO round costs a whole router session on either level (the tile's first
   pass alone takes 20 minutes), so the margin on the global routes decides how
   long closure takes.
-- `top_grt_reference`: the repair on the top's global routes counts the port
-  budgets from the reference pin chosen with both corners loaded, and reads
-  hold +14.9 ps where FF alone reads -2.6 ps.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
