@@ -268,4 +268,11 @@ first run at the same point. The tile lost 23 ps of setup from its global
 routes to detailed route, where the first run lost 30; the 20 ps of margin
 did not cover all of it. The port registers stood within 15.0 ps of the mean
 of all registers. The round's repair changed 9 cells (4 slew misses, 11 setup
-endpoints) and routed 26 nets again, and its route started at 03:27.
+endpoints) and routed 26 nets again, and its route started at 03:27. Its
+passes read 1,356, 1,183 and 1,170 markers, as the first run's ECO route had
+settled near 1,269, and the run was stopped in its fourth pass at 04:15 to
+land this record. The ECO's route re-reads every guide and visits the whole
+die in its first pass, so even 26 changed nets cost a whole router session on
+this tile; the next step is to enter detailed routing with enough margin that
+the first round changes nothing, and to let the stock route run until its
+markers are gone.
