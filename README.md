@@ -92,7 +92,7 @@ floorplan and tile tree, and will be made again by the closing run.
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload` in the `bira_top-workload` sign-off run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of c896c96; proofs record "Row count survivors of the top: a proof" |
+| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of 504948d; proofs record "Row count survivors of the top: a proof" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 36,272 synthesized, 32,331 logic cells placed | synthesis of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same syntheses |
@@ -125,10 +125,11 @@ small cases of their own, the proofs of the surviving mutants, `bira_tile` throu
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
-`.ci/run` on a clean clone of commit c896c96, with an empty HOME and at a
-lower priority, passed 15 of 15 steps in 20 minutes 19 s on a machine that was
-also routing the tile on 8 threads and the top on 6, and CI's own run on the
-landing of 5d94f95 took 1,192 s. The bench's count run takes every lane's FAILS counter past bit 19 in
+`.ci/run` on a clean clone of commit 504948d, with an empty HOME, passed 15 of
+15 steps in 19 minutes on a machine that was also routing the tile on 8
+threads (an earlier one on c896c96, at a lower priority beside a second route
+on 6 threads, in 20 minutes 19 s), and CI's own run on the landing of 5d94f95
+took 1,192 s. The bench's count run takes every lane's FAILS counter past bit 19 in
 about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
