@@ -28,6 +28,15 @@ signoff_run() {
 
 # layouts
 step tile make --no-print-directory place-tile final-tile views-tile
+
+# The tile's sign-off reads only the tile's results, so it runs beside the top's build. The top's
+# sign-off reads its reports and waits for it.
+(
+  step signoff_tile signoff_run signoff/bira_tile.toml -j "$jobs"
+  step signoff_tile_shift signoff_run signoff/bira_tile.toml -j "$jobs" -D workload=shift -D power_mode=shift
+) &
+tile_signoff=$!
+
 step top make --no-print-directory TOP_TILE_VIEWS="$tile_results/bira_tile_typical.lib" \
   place-top final-top
 step views make --no-print-directory views
@@ -35,9 +44,7 @@ step views make --no-print-directory views
 # The committed protocol must match the chains that the layouts hold
 step stil bash -c 'make --no-print-directory stil && git diff --exit-code dft/bira_top.stil'
 
-# sign-off, the tile's runs first because the top reads their reports
-step signoff_tile signoff_run signoff/bira_tile.toml -j "$jobs"
-step signoff_tile_shift signoff_run signoff/bira_tile.toml -j "$jobs" -D workload=shift -D power_mode=shift
+wait "$tile_signoff"
 step signoff_top signoff_run signoff/bira_top.toml -j "$jobs"
 step signoff_top_shift signoff_run signoff/bira_top.toml -j "$jobs" -D workload=shift -D power_mode=shift
 

@@ -96,9 +96,11 @@ export HOLD_SLACK_MARGIN  = 15
 # repair on the routed wires (route_repair.tcl) routes every net again, which would double the
 # tile's route, so it is off for the tile (ROUTE_REPAIR_bira_tile in the Makefile).
 export SKIP_INCREMENTAL_REPAIR = 1
-# Four router passes, about 100 minutes on 12 threads. The fourth route's third pass still
-# removed 588 markers (5,638 to 5,050).
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router runs until no marker is left, up to 20 passes. The second clean run's four passes
+# (101 minutes on 8 threads) ended at 174 markers, and the ECO's route of 26 changed nets then
+# re-read every guide and stalled near 1,200 markers (run record "Closure from a clean checkout:
+# the tile"), so the markers are left to the stock route's later passes, which visit only them.
+export DETAILED_ROUTE_END_ITERATION = 20
 # Router passes of the ECO on the routed wires (route_eco.tcl). Its first three route only the
 # nets that the ECO cleared; the passes after them rip up nets at markers.
 export BIRA_ECO_ROUTE_END_ITERATION = 20
@@ -108,7 +110,9 @@ export BIRA_ECO_ROUTE_END_ITERATION = 20
 export BIRA_ECO_PORT_LATE = 35
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 # Free registers and gated branches balanced again on the global routes, and setup and hold
-# repaired there, setup with 20 ps to spare for detailed routing (grt_balance.tcl)
+# repaired there, setup with BIRA_GRT_SETUP_MARGIN ps to spare for detailed routing (grt_balance.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_balance.tcl
-export BIRA_GRT_SETUP_MARGIN = 20
+# 35 ps: with 20 the second clean run lost 23 ps from global to detailed route (+18.6 to -4.6 ps)
+export BIRA_GRT_SETUP_MARGIN = 35
+export BIRA_GRT_SLEW_MARGIN  = 20
 export SKIP_REPORT_METRICS = 1

@@ -116,10 +116,10 @@ export BIRA_PORT_BALANCE = 1
 # Timing is repaired once on the routed wires (route_eco.tcl) instead of at global route,
 # where the stock repair over every failing endpoint did not converge on the tile.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Six router passes: one pass, and the repair's reroute of every net in two more, left 742
-# markers in the spine on the fifth route. The repair on the routed wires (route_eco.tcl) then
-# routes only the nets whose pins it changed.
-export DETAILED_ROUTE_END_ITERATION = 5
+# The router runs until no marker is left, up to 20 passes: six passes left 7 markers on the
+# top's routes at its fixed outline (run record "The top routed at its fixed outline"), and an
+# ECO's route re-reads every guide.
+export DETAILED_ROUTE_END_ITERATION = 20
 # Router passes of the ECO on the routed wires (route_eco.tcl). Its first three route only the
 # nets that the ECO cleared; the passes after them rip up nets at markers.
 export BIRA_ECO_ROUTE_END_ITERATION = 20
@@ -129,5 +129,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
 # mean arrival on the top's global routes, and sign-off judges each corner alone.
 export POST_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_balance.tcl
 export BIRA_GRT_SETUP_MARGIN = 30
+# Slew and capacitance repaired again on the global routes with 20% to spare (grt_balance.tcl)
+export BIRA_GRT_SLEW_MARGIN  = 20
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(BIRA_FLOW)/scripts/final_rc.tcl

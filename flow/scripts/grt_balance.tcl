@@ -46,6 +46,11 @@ set tree [top_tree_cells]
 foreach db_inst $tree {
   $db_inst setDoNotTouch 1
 }
+# Slew and capacitance with BIRA_GRT_SLEW_MARGIN percent to spare: the placement repair's 10% left
+# 4 nets (18 pin misses) over the slew limit on the tile's routed wires in the second clean run.
+if {[info exists ::env(BIRA_GRT_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(BIRA_GRT_SLEW_MARGIN) -cap_margin $::env(BIRA_GRT_SLEW_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(BIRA_GRT_SETUP_MARGIN) -repair_tns 100 -max_iterations 300 \
   -skip_last_gasp
 if {[info exists ::env(BIRA_HOLD_BUFFER_PERCENT)]} {
