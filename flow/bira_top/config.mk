@@ -124,11 +124,13 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # nets that the ECO cleared; the passes after them rip up nets at markers.
 export BIRA_ECO_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_layers.tcl
-# Setup and hold repaired on the global routes (grt_balance.tcl), setup with 30 ps to spare: the
-# constraints' reference pin, chosen with both corners loaded, lay 34 ps after the slow corner's
-# mean arrival on the top's global routes, and sign-off judges each corner alone.
+# Setup and hold repaired on the global routes (grt_balance.tcl, then grt_corner_repair.tcl a
+# corner at a time), setup with 50 ps to spare. With 30 the repair at SS alone reached +23.0 ps and
+# the detailed routes read -10.8 ps (run t5 on the working build's tile views, record "The top
+# routed at its fixed outline"): the wire of the result buffers' read path along the spine, ten
+# buffers long, was 50 ps slower on its extraction than on its global routes.
 export POST_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_balance.tcl
-export BIRA_GRT_SETUP_MARGIN = 30
+export BIRA_GRT_SETUP_MARGIN = 50
 # Slew and capacitance repaired again on the global routes with 20% to spare (grt_balance.tcl)
 export BIRA_GRT_SLEW_MARGIN  = 20
 export SKIP_REPORT_METRICS = 1
