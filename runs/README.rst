@@ -465,6 +465,30 @@ taps and fill.
      - not read
      - not read
      - "Closure from a clean checkout: the tile", section "The second clean run"
+   * - closure-tile-3
+     - c21af4a
+     - bira_tile
+     - make signoff from a clean clone on 8 threads: routed to no marker, ECO round clean and unchanged, final report, GDS, views; bira_tile-workload sign-off run
+     - +30.8 at global route, +7.4 after detailed route (sign-off +7.369)
+     - 0.0
+     - +14.6 at global route, +8.7 after detailed route (sign-off +8.693)
+     - 0
+     - 0
+     - not read
+     - 5,736.8 (sign-off)
+     - "Closure from a clean checkout: the third run"
+   * - top-route-3 (t5)
+     - c21af4a
+     - bira_top
+     - scratch from topx's placement on the working build's tile views, 6 threads: tree, global route with the corner repairs, detailed route to no marker, own extraction a corner at a time
+     - +23.0 at global route (SS alone), -10.8 routed (SS)
+     - -42.7 routed (SS)
+     - +14.8 at global route (FF alone), +9.1 routed (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+     - "Closure from a clean checkout: the third run", section "The top, scratch run t5"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top
@@ -537,4 +561,5 @@ rebuilt by make from a clean clone, "Closure from a clean checkout: the tile"
 (closure-1.rst), with its second clean run; the top's first detailed route at
 its fixed outline and its repair on the global routes, "The top routed at its
 fixed outline" (top-route-3.rst); and the shift timing of the hand-off views,
-"Shift timing of the hand-off views" (views-1.rst).
+"Shift timing of the hand-off views" (views-1.rst); the third clean run, "Closure from a clean
+checkout: the third run" (closure-2.rst).

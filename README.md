@@ -43,9 +43,11 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
   registers and the 185 gated branches against that mean and balances them
   again on its global routes, where both levels now repair setup and hold
   (flow/scripts/grt_balance.tcl), with setup margin for detailed routing: the
-  tile enters detailed routing at +18.6 ps of setup and +14.6 ps of hold, where
+  tile enters detailed routing at +30.8 ps of setup and +14.6 ps of hold, where
   the first clean rebuild entered at -19.6 and +2.4 ps and left it at -49.6 ps
-  (record "Closure from a clean checkout: the tile").
+  (records "Closure from a clean checkout: the tile" and "... the third run").
+- Both levels' routers run until no marker is left (up to 20 passes), so that
+  an ECO's own route, which re-reads every guide, is needed only for timing.
 - The top's first detailed route at its fixed outline (on the working build's
   tile views) read -42.6 ps of setup at the result ports. Repaired on its
   global routes with both corners loaded, the top reads +6.0 ps of setup on
@@ -60,24 +62,30 @@ skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
   and `make views` writes the hand-off views, whose shift timing now equals
   sign-off's (record "Shift timing of the hand-off views").
 
-`make signoff` from a clean clone ran twice (record "Closure from a clean
-checkout: the tile"). The first rebuilt the tile with the same synthesis,
-placement and global-route figures as the working build and left detailed
-route at -49.6 ps of setup. The second, with the balances and the repair on
-the global routes, left it at -4.6 ps of setup, +9.1 ps of hold, 18 slew
-misses and 174 router markers, and its first ECO round was still routing when
-the run was stopped. A scratch run routed the top at its fixed outline on the
-working build's tile views to -8.2 ps of setup and +4.1 ps of hold (record
-"The top routed at its fixed outline").
+`make signoff` from a clean clone ran three times (records "Closure from a
+clean checkout: the tile" and "Closure from a clean checkout: the third
+run"). The third, at c21af4a on 8 threads, rebuilt the tile with the same
+figures up to its global routes as the second, repaired them to +30.8 ps of
+setup and +14.6 ps of hold, and routed them to no marker in seven passes
+(2 h 19 min). The tile left detailed routing at +7.4 ps of setup, +8.7 ps of
+hold, no slew or capacitance miss and its port registers within 14.3 ps of
+the mean of all registers, so its ECO round changed nothing. Its
+`bira_tile-workload` sign-off run passed every check but `record`, since
+runs/signoff.csv held the previous layout's power (3.6315 mW, now 3.7057);
+the tile's figures were then recorded from this layout by hand
+(`signoff run --record`). The top's build in the same run reached its global
+route, which was still removing overflow at the spine's foot (its clock roots'
+non-default rules dropped one after another) when this status was written; a
+scratch run of the top on the working build's tile views (t5) had routed it
+to no marker with -10.8 ps of setup, the result buffers' long read wire 53 ps
+slower on its extraction than on its global routes.
 
 Open, each with its figure in signoff/pending:
 
-- `make_signoff`: the tile's ECO rounds, its final report, GDS and views, the
-  whole top on them, every sign-off run on the new layouts and the project's
-  scripts on them. runs/signoff.csv must be recorded again from those runs.
-  An ECO round costs a whole router session on either level (the tile's first
-  pass alone takes 20 minutes), so the margin on the global routes decides how
-  long closure takes.
+- `make_signoff`: the top on the new tile (its global route, detailed route,
+  ECO rounds, final report and views), its sign-off runs, the tile's shift
+  run on the recorded figures, and the project's scripts on both levels.
+  runs/signoff.csv holds the new tile's figures and the previous top's.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
@@ -101,8 +109,8 @@ floorplan and tile tree, and will be made again by the closing run.
 | tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` and `bira_tile-shift` runs of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| clock port skew, new tile tree | at most 41.65 ps | port registers within 15.0 ps of the mean after detailed route (ECO's extraction, not sign-off) | closure-tile-2 at 3d95a82, record "Closure from a clean checkout: the tile" |
-| tile setup / hold after detailed route, new flow | met | -4.6 ps / +9.1 ps (ECO's extraction, before its first round; not sign-off) | closure-tile-2 at 3d95a82, same record |
+| clock port skew, new tile tree | at most 41.65 ps | port registers within 14.3 ps of the mean after detailed route (ECO's extraction); the `clocks` check of sign-off passed | closure-tile-3 at c21af4a, record "Closure from a clean checkout: the third run" |
+| tile setup / hold, new flow, all modes | met | met (+7.4 ps / +8.7 ps in the `bira_tile-workload` run; every check passed but `record`) | closure-tile-3 at c21af4a (make signoff from a clean clone, 8 threads), record "Closure from a clean checkout: the third run" |
 | top setup / hold after detailed route, fixed outline | met | -8.2 ps / +4.1 ps (func, both corners, own extraction; not sign-off) | top-route-3 run t3 at 245b94c on the working build's tile views, record "The top routed at its fixed outline" |
 | clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
