@@ -73,6 +73,9 @@ route, as in the second run (23.2 ps), and the 35 ps asked covered it. The
 port registers stood within 14.3 ps of the mean of all registers (41.65 ps
 allowed). The whole ``tile`` step (synthesis to views) took 10,502 s.
 
+The routed tile is runs/pictures/bira_tile_route.png, the flow's final
+report picture (final_all) of this run, copied unchanged.
+
 The tile's sign-off
 -------------------
 
@@ -85,9 +88,28 @@ but ``record``::
     SIGNOFF FAIL bira_tile-workload (not signed off): 26 passed; failed: record; ...
 
 runs/signoff.csv held the previous layout's figures; the new layout's power
-is 2.0% higher (0.2% inside the bar's 2%). Sign-off read setup +7.4 ps and
-hold +8.7 ps, the ECO's own figures. The figures were then recorded from this
-layout (see below).
+is 2.0% higher, just past the bar's 2%. Sign-off read setup +7.4 ps and
+hold +8.7 ps, the ECO's own figures.
+
+The ``bira_tile-shift`` run of the same make run read::
+
+    SIGNOFF PASS bira_tile-shift: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+with 9.035 mW, 0.107% of IR drop, port skew 13.2 ps (at most 41.65), clock
+skew 124.2 ps, and setup and hold slack at SS, TT and FF of every mode at
+least +7.4 and +8.7 ps (func setup at SS and hold at FF bind; shift and
+capture setup more than 2.5 ns). Its figures lay within 2% of the recorded
+ones. The workload's figures were recorded from this layout by a run of
+``signoff run signoff/bira_tile.toml --record`` on the same build (by hand,
+after the make run's own), which read::
+
+    SIGNOFF PASS bira_tile-workload: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+with 3.706 mW, 0.153% of IR drop, port skew 13.2 ps and the same slack. It
+changed five rows of runs/signoff.csv (cell area 5,676.83 to 5,736.76 um2,
+hold +5.237 to +8.693 ps, power 3.63151 to 3.70568 mW, setup +7.163 to
++7.369 ps, wire length 341,444 to 343,023 um). A ``make signoff`` on this
+layout now finds its record.
 
 The top, scratch run t5
 -----------------------
@@ -131,9 +153,36 @@ its whole fanout. The top's setup margin on the global routes is now 50 ps
 (b61baee); whether the repair reaches it, and what it leaves after detailed
 route on the new tile's views, is the make run's question.
 
+The top in the make run
+-----------------------
+
+The top's synthesis, floorplan, placement and tree step ran on the new
+tile's views. Its placement repair inserted 592 buffers in 455 nets (446 in
+348 in the clean placement topx on the working build's views), and the tree
+step's hold repair 5,709 and then 237 buffers (5,966 and 169 in topx). Its
+global route, started at 07:58, did not end: after each 30 extra iterations
+with overflow left, the router dropped the non-default rule of more clock
+roots and began again::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_counters\/g_lane\[7\].results_clk
+    ...
+
+By 10:17 it had begun its thirteenth round and dropped the rules of 27 nets:
+the roots of 23 of the 32 counter clocks (``u_counters/g_lane[*]``), of three
+port-stage clocks of lanes 3 and 4, and ``clk`` itself. Every one of them
+lies at the spine's foot, where the counters sit, so the overflow is there
+again, as before ``GPL_KEEP_OVERFLOW = 0`` (record "The top at its fixed
+outline", section "The spine's foot: the placer's own buffers"). The router
+writes no congestion report before it ends, so the overflow's size was not
+read. The run was stopped there.
+
 What was not run
 ----------------
 
-At the time this record was written the make run was in the top's global
-route. The top's detailed route, ECO rounds, final report and views, its
-sign-off runs and the project's scripts on both levels had not run.
+The top's global route did not end, so its detailed route, ECO rounds, final
+report and views, its sign-off runs and the project's scripts on both levels
+did not run in this make run. The tile's build, GDS and views, and its two
+sign-off runs, are this make run's; the record run of the tile's figures was
+made by hand on the same build. The lock check read N/A in these runs, since
+the clone lay where no locked copy is found beside it.

@@ -70,12 +70,14 @@ setup and +14.6 ps of hold, and routed them to no marker in seven passes
 (2 h 19 min). The tile left detailed routing at +7.4 ps of setup, +8.7 ps of
 hold, no slew or capacitance miss and its port registers within 14.3 ps of
 the mean of all registers, so its ECO round changed nothing. Its
-`bira_tile-workload` sign-off run passed every check but `record`, since
+`bira_tile-shift` sign-off run read SIGNOFF PASS, and its
+`bira_tile-workload` run passed every check but `record`, since
 runs/signoff.csv held the previous layout's power (3.6315 mW, now 3.7057);
 the tile's figures were then recorded from this layout by hand
-(`signoff run --record`). The top's build in the same run reached its global
-route, which was still removing overflow at the spine's foot (its clock roots'
-non-default rules dropped one after another) when this status was written; a
+(`signoff run --record`, SIGNOFF PASS). The top's build in the same run reached its global
+route, which was still removing overflow at the spine's foot after 2 h 20
+min (the non-default rules of 27 clock roots there dropped one round after
+another) when the run was stopped; a
 scratch run of the top on the working build's tile views (t5) had routed it
 to no marker with -10.8 ps of setup, the result buffers' long read wire 53 ps
 slower on its extraction than on its global routes.
@@ -83,8 +85,10 @@ slower on its extraction than on its global routes.
 Open, each with its figure in signoff/pending:
 
 - `make_signoff`: the top on the new tile (its global route, detailed route,
-  ECO rounds, final report and views), its sign-off runs, the tile's shift
-  run on the recorded figures, and the project's scripts on both levels.
+  ECO rounds, final report and views), its sign-off runs, the tile's
+  workload run within make on the recorded figures, and the project's scripts
+  on both levels. The top's global route must first end without overflow at
+  the spine's foot on the new tile's views.
   runs/signoff.csv holds the new tile's figures and the previous top's.
 - Release 1.0 waits for the closing run.
 
@@ -100,17 +104,17 @@ floorplan and tile tree, and will be made again by the closing run.
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload` in the `bira_top-workload` sign-off run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of 504948d; proofs record "Row count survivors of the top: a proof" |
+| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of b61baee; proofs record "Row count survivors of the top: a proof" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 36,272 synthesized, 32,331 logic cells placed | synthesis of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same syntheses |
 | top outline | at most 92,500 um2 | 92,384 um2 (193.86 x 476.55 um), placed; top-eco-2-final (RTL 70d15be, flow 8eb37c1) was 97,062 um2 | top-floorplan-1 at 82dd608, record "The top at its fixed outline" |
 | tile setup / hold, all modes | met | met (+7.2 ps / +5.2 ps) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.632 mW func, 0.167%; shift 8.920 mW, 0.109% | `bira_tile-workload` and `bira_tile-shift` runs of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.706 mW func, 0.153%; shift 9.035 mW, 0.107% | `bira_tile-workload` (recording run) and `bira_tile-shift` runs of closure-tile-3 at c21af4a |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| clock port skew, new tile tree | at most 41.65 ps | port registers within 14.3 ps of the mean after detailed route (ECO's extraction); the `clocks` check of sign-off passed | closure-tile-3 at c21af4a, record "Closure from a clean checkout: the third run" |
-| tile setup / hold, new flow, all modes | met | met (+7.4 ps / +8.7 ps in the `bira_tile-workload` run; every check passed but `record`) | closure-tile-3 at c21af4a (make signoff from a clean clone, 8 threads), record "Closure from a clean checkout: the third run" |
+| clock port skew, new tile tree | at most 41.65 ps | tile 13.2 ps at SS (sign-off); 14.3 ps from the mean in the ECO's extraction | `bira_tile-shift` and `bira_tile-workload` runs of closure-tile-3 at c21af4a, record "Closure from a clean checkout: the third run" |
+| tile setup / hold, new flow, all modes | met | met (+7.4 ps / +8.7 ps); SIGNOFF PASS in `bira_tile-shift` of the make run, and in `bira_tile-workload` once its figures were recorded from this layout (the make run's own read every check but `record`) | closure-tile-3 at c21af4a (make signoff from a clean clone, 8 threads), record "Closure from a clean checkout: the third run" |
 | top setup / hold after detailed route, fixed outline | met | -8.2 ps / +4.1 ps (func, both corners, own extraction; not sign-off) | top-route-3 run t3 at 245b94c on the working build's tile views, record "The top routed at its fixed outline" |
 | clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
@@ -133,11 +137,11 @@ small cases of their own, the proofs of the surviving mutants, `bira_tile` throu
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
-`.ci/run` on a clean clone of commit 504948d, with an empty HOME, passed 15 of
-15 steps in 19 minutes on a machine that was also routing the tile on 8
-threads (an earlier one on c896c96, at a lower priority beside a second route
-on 6 threads, in 20 minutes 19 s), and CI's own run on the landing of 5d94f95
-took 1,192 s. The bench's count run takes every lane's FAILS counter past bit 19 in
+`.ci/run` on a clean clone of commit b61baee, with an empty HOME, passed 15 of
+15 steps in 19 minutes 30 s on a machine that was also running the top's
+global route and two sign-off runs (one on 504948d, beside the tile's route
+on 8 threads, in 19 minutes), and CI's own run on the landing of 7399bdd
+took 1,063 s. The bench's count run takes every lane's FAILS counter past bit 19 in
 about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
