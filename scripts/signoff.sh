@@ -44,9 +44,12 @@ step views make --no-print-directory views
 # The committed protocol must match the chains that the layouts hold
 step stil bash -c 'make --no-print-directory stil && git diff --exit-code dft/bira_top.stil'
 
+# The two workloads of the top write to folders of their own, so they run side by side.
 wait "$tile_signoff"
-step signoff_top signoff_run signoff/bira_top.toml -j "$jobs"
+step signoff_top signoff_run signoff/bira_top.toml -j "$jobs" &
+top_signoff=$!
 step signoff_top_shift signoff_run signoff/bira_top.toml -j "$jobs" -D workload=shift -D power_mode=shift
+wait "$top_signoff"
 
 # own scripts
 step ir_budget make --no-print-directory ir-budget
