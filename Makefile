@@ -142,6 +142,11 @@ ifeq ($(GRT_CORNER_REPAIR_$(1)),1)
 	  $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/grt_corner_repair.tcl) \
 	    RUN_LOG_NAME_STEM=5_1_grt_$$$$corner CORNERS=$$$$corner) || exit 1; \
 	done
+	for corner in fast slow; do \
+	  $$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/grt_corner_repair.tcl) \
+	    RUN_LOG_NAME_STEM=5_1_grt_shift_$$$$corner CORNERS=$$$$corner BIRA_GRT_REPAIR_MODE=shift \
+	    BIRA_SHIFT_SDC=$(abspath constraints/$(1)/shift.sdc)) || exit 1; \
+	done
 endif
 	touch $$@
 

@@ -133,5 +133,10 @@ export POST_GLOBAL_ROUTE_TCL = $(BIRA_FLOW)/scripts/grt_balance.tcl
 export BIRA_GRT_SETUP_MARGIN = 50
 # Slew and capacitance repaired again on the global routes with 20% to spare (grt_balance.tcl)
 export BIRA_GRT_SLEW_MARGIN  = 20
+# Shift hold repaired on the global routes too, a corner at a time (grt_corner_repair.tcl), with
+# 30 ps to spare at the tiles' scan inputs: their long wires up the spine read 15.6 ps less hold
+# routed than on their global routes (u_tile6/scan_in[1] at FF, +14.8 to -0.8 ps in the third
+# clean run), and their shift setup has more than 80 ps.
+export BIRA_GRT_TILE_SCAN_HOLD_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(BIRA_FLOW)/scripts/final_rc.tcl
