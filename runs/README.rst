@@ -489,6 +489,18 @@ taps and fill.
      - not read
      - not read
      - "Closure from a clean checkout: the third run", section "The top, scratch run t5"
+   * - closure-top-4
+     - 2902939
+     - bira_top
+     - the top of the third make signoff, after the legalizer fix: placement, tree, global route with the corner repairs, detailed route to no marker (1 h 40 min, 8 threads), first ECO round (function clean and unchanged; shift open, its ECO route not ended)
+     - +38.2 at global route (SS alone), +6.3 routed (both corners, own extraction)
+     - 0.0 routed
+     - +15.0 at global route (FF alone), +7.3 routed in function, -0.8 in shift
+     - 0
+     - 0 after detailed route
+     - not read
+     - not read
+     - "Closure from a clean checkout: the counters' group and the legalizer"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top
@@ -562,4 +574,6 @@ rebuilt by make from a clean clone, "Closure from a clean checkout: the tile"
 its fixed outline and its repair on the global routes, "The top routed at its
 fixed outline" (top-route-3.rst); and the shift timing of the hand-off views,
 "Shift timing of the hand-off views" (views-1.rst); the third clean run, "Closure from a clean
-checkout: the third run" (closure-2.rst).
+checkout: the third run" (closure-2.rst), and its top after the legalizer's
+fix, "Closure from a clean checkout: the counters' group and the legalizer"
+(closure-3.rst).

@@ -17,8 +17,8 @@ The picture shows `bira_top` placed at its fixed outline of 193.86 by 476.55 um
 the port stages over their pins and the counters and APB block in the south
 band, the result buffers and spine stages against their tiles, and the
 arbiter's grant logic and the repeaters of the result words in the spine. It
-is `make image-top` on a placement that make built from a clean clone at
-3a25a9f, with the working build's tile views standing in for the tile.
+is `make image-top` (flow/scripts/place_image.tcl and place_image.py) on the
+placement of the third clean run at 2902939, on the new tile's views.
 
 ## Status
 
@@ -28,68 +28,44 @@ the project's scripts pass, and that run has not reached its end.
 
 The last working builds (runs tile-eco-3 and top-eco-2-final, record "Port
 skew of the tile: a third ECO round") read SIGNOFF PASS at both levels in both
-workloads, but they were reached by ECO rounds run by hand, the tile's port
-skew passed there by 0.15 ps, and the top's outline (198.50 by 488.97 um,
-97,062 um2) is over the 92,500 um2 that the limits now hold. Since then:
+workloads, but they were reached by ECO rounds run by hand, on a top outline
+over the 92,500 um2 that the limits hold. Since then the top is placed at its
+fixed outline with every unit held by its data, the tile's tree balances its
+port registers to the mean arrival (port skew 13.2 ps of 41.65), both levels
+repair setup and hold on their global routes with margin for detailed
+routing, their routers run to no marker, and ECO rounds on the routed wires
+are a make stage that ends when every mode is clean.
 
-- The top is placed at its fixed outline of 193.86 by 476.55 um, with every
-  unit held by its data through detailed placement, and global route on it
-  has no overflow: the placer's own buffers had filled the spine's foot and
-  are no longer kept (record "The top at its fixed outline", section "The
-  spine's foot: the placer's own buffers").
-- The tile's tree step balances its port registers against the mean of all
-  registers, so the port skew has margin by construction (-12.9 to +14.6 ps
-  at the tree, against 41.65 allowed). It also balances the 57 free
-  registers and the 185 gated branches against that mean and balances them
-  again on its global routes, where both levels now repair setup and hold
-  (flow/scripts/grt_balance.tcl), with setup margin for detailed routing: the
-  tile enters detailed routing at +30.8 ps of setup and +14.6 ps of hold, where
-  the first clean rebuild entered at -19.6 and +2.4 ps and left it at -49.6 ps
-  (records "Closure from a clean checkout: the tile" and "... the third run").
-- Both levels' routers run until no marker is left (up to 20 passes), so that
-  an ECO's own route, which re-reads every guide, is needed only for timing.
-- The top's first detailed route at its fixed outline (on the working build's
-  tile views) read -42.6 ps of setup at the result ports. Repaired on its
-  global routes with both corners loaded, the top reads +6.0 ps of setup on
-  sign-off's reference and hold at FF alone -2.6 ps; repaired again a corner
-  at a time, as sign-off reads it, +23.8 ps of setup at SS and +14.0 ps of hold
-  at FF, in a scratch run (record "The top routed at its fixed outline").
-- ECO rounds on the routed wires are a make stage that ends when every mode is
-  clean and changes nothing, and every layout stage runs on 8 threads pinned in
-  the Makefile.
-- The STIL protocol shifts at the specified 5 ns, flat timing judges every
-  path, the summed IR drop of both levels is checked at 1.25 times the power,
-  and `make views` writes the hand-off views, whose shift timing now equals
-  sign-off's (record "Shift timing of the hand-off views").
+The third `make signoff` from a clean clone (c21af4a on 8 threads, moved
+forward to 2902939 for the top) stands as follows (records "Closure from a
+clean checkout: the third run" and "... the counters' group and the
+legalizer"):
 
-`make signoff` from a clean clone ran three times (records "Closure from a
-clean checkout: the tile" and "Closure from a clean checkout: the third
-run"). The third, at c21af4a on 8 threads, rebuilt the tile with the same
-figures up to its global routes as the second, repaired them to +30.8 ps of
-setup and +14.6 ps of hold, and routed them to no marker in seven passes
-(2 h 19 min). The tile left detailed routing at +7.4 ps of setup, +8.7 ps of
-hold, no slew or capacitance miss and its port registers within 14.3 ps of
-the mean of all registers, so its ECO round changed nothing. Its
-`bira_tile-shift` sign-off run read SIGNOFF PASS, and its
-`bira_tile-workload` run passed every check but `record`, since
-runs/signoff.csv held the previous layout's power (3.6315 mW, now 3.7057);
-the tile's figures were then recorded from this layout by hand
-(`signoff run --record`, SIGNOFF PASS). The top's build in the same run reached its global
-route, which was still removing overflow at the spine's foot after 2 h 20
-min (the non-default rules of 27 clock roots there dropped one round after
-another) when the run was stopped; a
-scratch run of the top on the working build's tile views (t5) had routed it
-to no marker with -10.8 ps of setup, the result buffers' long read wire 53 ps
-slower on its extraction than on its global routes.
+- The tile is routed to no marker with +7.4 ps of setup and +8.7 ps of hold,
+  its ECO round changed nothing, and both of its sign-off runs in the make run
+  read SIGNOFF PASS on the recorded figures (`bira_tile-workload` 3.706 mW,
+  `bira_tile-shift` 9.035 mW, port skew 13.2 ps).
+- The top's global route had not ended on the first attempt: one resizer
+  buffer 0.22 um outside the counters' region made the legalizer pack the
+  whole group toward the region's edges. With group members moved into their
+  regions before legalization (2902939), the global route ends without
+  overflow, the repair reached +38.2 ps of setup at SS, and detailed routing
+  took 1 h 40 min to no marker. The routed top reads +6.3 ps of setup and
+  +7.3 ps of hold in function (own extraction, both corners), so its
+  functional ECO changed nothing.
+- Shift hold missed by 0.8 ps at two scan inputs of tile 6, whose wires up the
+  spine are faster routed than on their global routes. The ECO's 209 hold
+  buffers sent 409 nets through an ECO route that stopped twice on DRT-1231
+  and had not ended when the run was stopped. fd4a911 repairs shift hold on
+  the global routes, with 30 ps at the tiles' scan inputs (8 buffers), so that
+  the next run routes once.
 
 Open, each with its figure in signoff/pending:
 
-- `make_signoff`: the top on the new tile (its global route, detailed route,
-  ECO rounds, final report and views), its sign-off runs, the tile's
-  workload run within make on the recorded figures, and the project's scripts
-  on both levels. The top's global route must first end without overflow at
-  the spine's foot on the new tile's views.
-  runs/signoff.csv holds the new tile's figures and the previous top's.
+- `make_signoff`: the top from its global route on (fd4a911), its final
+  report and views, its sign-off runs and the project's scripts on both
+  levels. runs/signoff.csv holds the new tile's figures and the previous
+  top's.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
@@ -114,8 +90,8 @@ floorplan and tile tree, and will be made again by the closing run.
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew, new tile tree | at most 41.65 ps | tile 13.2 ps at SS (sign-off); 14.3 ps from the mean in the ECO's extraction | `bira_tile-shift` and `bira_tile-workload` runs of closure-tile-3 at c21af4a, record "Closure from a clean checkout: the third run" |
-| tile setup / hold, new flow, all modes | met | met (+7.4 ps / +8.7 ps); SIGNOFF PASS in `bira_tile-shift` of the make run, and in `bira_tile-workload` once its figures were recorded from this layout (the make run's own read every check but `record`) | closure-tile-3 at c21af4a (make signoff from a clean clone, 8 threads), record "Closure from a clean checkout: the third run" |
-| top setup / hold after detailed route, fixed outline | met | -8.2 ps / +4.1 ps (func, both corners, own extraction; not sign-off) | top-route-3 run t3 at 245b94c on the working build's tile views, record "The top routed at its fixed outline" |
+| tile setup / hold, new flow, all modes | met | met (+7.4 ps / +8.7 ps); SIGNOFF PASS in `bira_tile-workload` and `bira_tile-shift`, both run by make on the recorded figures | closure-tile-3 at c21af4a (make signoff from a clean clone, 8 threads), records "Closure from a clean checkout: the third run" and "... the counters' group and the legalizer" |
+| top setup / hold after detailed route, fixed outline | met | function +6.3 ps / +7.3 ps; shift hold -0.8 ps at two tile scan inputs (own extraction, both corners; not sign-off) | closure-top-4, the top of the third clean run at 2902939, record "Closure from a clean checkout: the counters' group and the legalizer" |
 | clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py at c1f677c on the routed netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Scan shift at the 5 ns scan clock" |
@@ -137,11 +113,10 @@ small cases of their own, the proofs of the surviving mutants, `bira_tile` throu
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
-`.ci/run` on a clean clone of commit b61baee, with an empty HOME, passed 15 of
-15 steps in 19 minutes 30 s on a machine that was also running the top's
-global route and two sign-off runs (one on 504948d, beside the tile's route
-on 8 threads, in 19 minutes), and CI's own run on the landing of 7399bdd
-took 1,063 s. The bench's count run takes every lane's FAILS counter past bit 19 in
+`.ci/run` on a clean clone of commit 2902939, with an empty HOME, passed 15 of
+15 steps in 1,173 s on a machine that was also running the top's detailed
+route on 8 threads and a sign-off run, and CI's own run on the landing of
+0437b5d took 1,322 s. The bench's count run takes every lane's FAILS counter past bit 19 in
 about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
@@ -174,8 +149,9 @@ own scripts: the IR budget (scripts/ir_budget.py), the bump check
 simulation (scripts/scan_sim.py) with its wrong-offset case, the four-state
 simulation and the SLVT share (scripts/check_slvt.py). It has not yet run to
 its end. The STIL step compares the committed protocol with one written from
-the new layouts' chain reports, so it will fail once on the first run after
-the top's new floorplan, until the protocol written by that run is committed.
+the layouts' chain reports. The protocol written from the chain reports of the
+third clean run equals the committed one. The tile's sign-off runs go beside
+the top's build, and the top's two workloads run side by side.
 
 The project needs the tools of the machine image: `signoff` (the sign-off
 command, which judges what the project builds), OpenROAD-flow-scripts in
