@@ -157,3 +157,65 @@ third run's global routes the new passes read::
 These passes were run on a copy of the global-route database, not through
 detailed routing: whether the routed scan inputs keep their hold, so that the
 shift ECO finds nothing to do, is the next make run's question.
+
+The shift ECO's route
+---------------------
+
+The make run's shift ECO routed its 409 nets into the existing wiring in
+three attempts (two ended on DRT-1231, each clearing the net it named), and
+the third ran its 20 passes from 1,388 to 563 markers::
+
+    ECO status, shift: open changed 618 setup 18.6 hold 10.7 slew 0 capacitance 0 markers 563 port 0.0
+
+Its route step then went on from the repaired database while markers were
+left. This is the behaviour that the record "Closure from a clean checkout:
+the tile" saw on the tile (an ECO route that re-reads every guide and
+settles at hundreds of markers), and the reason for the repair of shift hold
+on the global routes above.
+
+A sign-off run of the routed top
+--------------------------------
+
+To read the top's sign-off before its ECO, the database that detailed
+routing left (``5_route.odb`` before the shift ECO, at 2902939) was given its
+final report and GDS in a scratch copy of the build (``do-finish``,
+``do-gds``, 4 threads), and ``signoff run signoff/bira_top.toml -j 6`` ran on
+it, with the tile of the same make run. It is not a make run, and its IR
+check could not run there, since the copy held no tile sign-off report::
+
+    ERROR ir           0 of 1 items passed, 1781 s
+            error run: macro.report: there is no file build/signoff/bira_tile-workload/report.json
+
+Two checks failed::
+
+    FAIL  slack        43 of 45 items passed, 865 s
+            fail hold/shift/FF: -0.000827 ns (at least 0), scan_in[13] to u_tile6/scan_in[1]; 2 of 6696 endpoints miss, by 0.001431 ns in all
+            fail hold/capture/FF: -0.000827 ns (at least 0), scan_in[13] to u_tile6/scan_in[1]; 2 of 6705 endpoints miss, by 0.001431 ns in all
+    FAIL  clocks       17 of 18 items passed, 1760 s
+            fail port_skew/func/SS/clk: 0.043086 ns (at most 0.04165), u_result_arbiter/u_output_stage/data0[3]$_DFF_P_/CLK at 0.8305, mean 0.7874; 51 of 555 port registers over
+
+The hold misses are the two scan inputs above, which the shift ECO and, in the
+next run, the repair on the global routes address. Function setup and hold
+passed at every corner, at +6.3 ps (SS) and +7.3 ps (FF), the ECO's own
+figures.
+
+The port skew is new at the top. Timed at SS alone with the SDC's derates,
+the port registers stand against the mean arrival of all of clk's registers
+as follows:
+
+===============================  ===============  ==================  ================
+database                         mean of all      mean of the ports   port registers
+===============================  ===============  ==================  ================
+global routes (after repair)     892.9 ps         915.3 ps            -0.7 to +36.0 ps
+detailed routes (own extraction) 841.7 ps         875.1 ps            -24.3 to +47.9 ps
+===============================  ===============  ==================  ================
+
+The top's tree step balances its port registers about their own mean
+(tile_balance.tcl, 25 ps), not about the mean of all registers as the tile's
+does, and neither its repair on the global routes nor its ECO judges them
+(the top sets no ``BIRA_ECO_PORT_LATE``). The ports' own mean lies 22 ps
+after the mean of all registers on the global routes and 33 ps after it once
+routed, and the output stage's registers are the latest. This is left for
+the next run: balance the top's port registers against the mean of all
+registers at the tree and again on the global routes, and let the ECO judge
+them, as at the tile.

@@ -59,6 +59,12 @@ legalizer"):
   and had not ended when the run was stopped. fd4a911 repairs shift hold on
   the global routes, with 30 ps at the tiles' scan inputs (8 buffers), so that
   the next run routes once.
+- A sign-off run of the routed top before its ECO (a scratch final report, not
+  the make run) read function setup +6.3 ps at SS and hold +7.3 ps at FF, the
+  two shift hold misses, and port skew 43.1 ps at SS against 41.65: the top
+  balances its port registers about their own mean, which lies 33 ps after
+  the mean of all registers once routed. The next run must balance them
+  against the mean of all registers, as the tile does.
 
 Open, each with its figure in signoff/pending:
 
@@ -89,9 +95,9 @@ floorplan and tile tree, and will be made again by the closing run.
 | tile power, IR drop (inside the tile) | IR at most 0.6% | 3.706 mW func, 0.153%; shift 9.035 mW, 0.107% | `bira_tile-workload` (recording run) and `bira_tile-shift` runs of closure-tile-3 at c21af4a |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| clock port skew, new tile tree | at most 41.65 ps | tile 13.2 ps at SS (sign-off); 14.3 ps from the mean in the ECO's extraction | `bira_tile-shift` and `bira_tile-workload` runs of closure-tile-3 at c21af4a, record "Closure from a clean checkout: the third run" |
+| clock port skew, new layouts | at most 41.65 ps | tile 13.2 ps at SS (sign-off), 14.3 ps from the mean in the ECO's extraction; top 43.1 ps at SS, **not met** (51 of 555 port registers over, the output stage latest) | tile: `bira_tile-shift` and `bira_tile-workload` runs of closure-tile-3 at c21af4a; top: sign-off run of closure-top-4 before its ECO (scratch final report at 2902939), record "Closure from a clean checkout: the counters' group and the legalizer" |
 | tile setup / hold, new flow, all modes | met | met (+7.4 ps / +8.7 ps); SIGNOFF PASS in `bira_tile-workload` and `bira_tile-shift`, both run by make on the recorded figures | closure-tile-3 at c21af4a (make signoff from a clean clone, 8 threads), records "Closure from a clean checkout: the third run" and "... the counters' group and the legalizer" |
-| top setup / hold after detailed route, fixed outline | met | function +6.3 ps / +7.3 ps; shift hold -0.8 ps at two tile scan inputs (own extraction, both corners; not sign-off) | closure-top-4, the top of the third clean run at 2902939, record "Closure from a clean checkout: the counters' group and the legalizer" |
+| top setup / hold after detailed route, fixed outline | met | function +6.3 ps / +7.3 ps; shift hold -0.8 ps at two tile scan inputs, **not met** (own extraction, and the same in a sign-off run before the ECO on a scratch final report) | closure-top-4, the top of the third clean run at 2902939, record "Closure from a clean checkout: the counters' group and the legalizer" |
 | clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py at c1f677c on the routed netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Scan shift at the 5 ns scan clock" |
@@ -113,10 +119,10 @@ small cases of their own, the proofs of the surviving mutants, `bira_tile` throu
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
-`.ci/run` on a clean clone of commit 2902939, with an empty HOME, passed 15 of
-15 steps in 1,173 s on a machine that was also running the top's detailed
-route on 8 threads and a sign-off run, and CI's own run on the landing of
-0437b5d took 1,322 s. The bench's count run takes every lane's FAILS counter past bit 19 in
+`.ci/run` on a clean clone of commit fd4a911, with an empty HOME, passed 15 of
+15 steps in 1,101 s on a machine that was also running the top's ECO route on
+8 threads and a sign-off run (1,173 s on 2902939, beside the top's detailed
+route), and CI's own run on the landing of 0437b5d took 1,322 s. The bench's count run takes every lane's FAILS counter past bit 19 in
 about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
