@@ -492,7 +492,7 @@ taps and fill.
    * - closure-top-4
      - 2902939
      - bira_top
-     - the top of the third make signoff, after the legalizer fix: placement, tree, global route with the corner repairs, detailed route to no marker (1 h 40 min, 8 threads), first ECO round (function clean and unchanged; shift open, its ECO route not ended)
+     - the top of the third make signoff, after the legalizer fix: placement, tree, global route with the corner repairs, detailed route to no marker (1 h 40 min, 8 threads), first ECO round (function clean and unchanged; shift open, its ECO route at 563 markers after 20 passes); a sign-off run before the ECO on a scratch final report (SIGNOFF FAIL: shift hold, port skew 43.1 ps, record, and power, ir and levels not run)
      - +38.2 at global route (SS alone), +6.3 routed (both corners, own extraction)
      - 0.0 routed
      - +15.0 at global route (FF alone), +7.3 routed in function, -0.8 in shift

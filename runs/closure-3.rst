@@ -219,3 +219,27 @@ routed, and the output stage's registers are the latest. This is left for
 the next run: balance the top's port registers against the mean of all
 registers at the tree and again on the global routes, and let the ECO judge
 them, as at the tile.
+
+The whole run took about an hour beside the make run and ended::
+
+    SIGNOFF FAIL bira_top-workload (not signed off): 23 passed; failed: power, ir, slack, clocks, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``power``, ``ir`` and ``levels`` could not run, for the missing tile report
+above. ``record`` compared the new floorplan with the previous top's row of
+runs/signoff.csv (die area 92,384 against 97,062 um2, cell area 3,337.3
+against 2,973.6 um2, wire length 325,980 against 265,360 um, 308 excepted
+endpoints against 292), and these figures are to be recorded from the
+closing run. Every other check passed, among them ``drc`` (3 of 3), ``lvs``,
+``equiv``, ``crossings``, ``bench``, ``gatesim``, ``mutants``, ``electrical``
+and ``routing``.
+
+What was not run
+----------------
+
+The make run was stopped in the shift ECO's route step, so the top's final
+report, GDS and views, the ``stil`` step, the top's two sign-off runs and the
+project's scripts (IR budget, bumps, flat timing, scan shift simulation,
+four-state simulation, SLVT share) did not run on these layouts within make.
+The top's ``bira_top-shift`` sign-off was not run at all. The repair of shift
+hold on the global routes (fd4a911) ran on a copy of the global-route
+database only, not through detailed routing.
