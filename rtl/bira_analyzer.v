@@ -7,7 +7,10 @@
 // matches are registered. In the next cycle they give the drop, pivot and status
 // decision, which is written at the following edge when the dispatch selects
 // this analyzer. The clear input empties the store at the edge the engine copies
-// its image, and every field of a missing entry or pivot then reads zero.
+// its image, and every field of a missing entry or pivot then reads zero. The
+// dispatch may select the analyzer on that edge for a record that opens a new
+// region: the record is then decided against an empty store and written as the
+// first entry and pivot.
 module bira_analyzer (
   input  wire          clk,
   input  wire          rst_n,
@@ -100,61 +103,78 @@ module bira_analyzer (
   // may be written at that edge, after the next one was compared. Nothing else is
   // written while a record waits in the stage, so that entry (the newest) and, if
   // it became one, the newest pivot take their match from the record-to-record
-  // compare instead. A clear after the compare is caught by the valid bits.
+  // compare instead. A clear after the compare is caught by the valid bits; a
+  // clear that also writes a new region's first record (renewed) leaves that
+  // entry valid, so its registered match, taken against the region copied out,
+  // is masked and only the record-to-record compare counts.
   reg written;
   reg written_pivot;
+  reg renewed;
   wire write;
   wire write_pivot;
 
   always @(posedge clk) begin
     written <= local_rst_n & (next_load ? write : written);
     written_pivot <= local_rst_n & (next_load ? write_pivot : written_pivot);
+    renewed <= local_rst_n & (next_load ? clear & select : renewed);
   end
 
   wire [23:0] newest_entry = entry_valid & ~{1'b0, entry_valid[23:1]} & {24{written}};
   wire [5:0]  newest_pivot = pivot_valid & ~{1'b0, pivot_valid[5:1]} & {6{written_pivot}};
 
-  wire [23:0] row_match = (row_match_held & entry_valid) | (newest_entry & {24{same_row}});
-  wire [23:0] col_match = (col_match_held & entry_valid) | (newest_entry & {24{same_col}});
-  wire [5:0]  pivot_row_match = (pivot_row_match_held & pivot_valid) | (newest_pivot & {6{same_row}});
-  wire [5:0]  pivot_col_match = (pivot_col_match_held & pivot_valid) | (newest_pivot & {6{same_col}});
+  wire [23:0] held_entry = entry_valid & ~{24{renewed}};
+  wire [5:0]  held_pivot = pivot_valid & ~{6{renewed}};
+  wire [23:0] row_match = (row_match_held & held_entry) | (newest_entry & {24{same_row}});
+  wire [23:0] col_match = (col_match_held & held_entry) | (newest_entry & {24{same_col}});
+  wire [5:0]  pivot_row_match = (pivot_row_match_held & held_pivot) | (newest_pivot & {6{same_row}});
+  wire [5:0]  pivot_col_match = (pivot_col_match_held & held_pivot) | (newest_pivot & {6{same_col}});
 
-  // drop, pivot and status decision
+  // drop, pivot and status decision; on a clear the store counts as empty
   wire duplicate = |(row_match & col_match);
   wire row_full = |(row_match & row_count_low & row_count_high);
   wire col_full = |(col_match & col_count_low & col_count_high);
-  wire pivot_free = ~|pivot_row_match & ~|pivot_col_match;
-  wire accepted = (status == 2'd0) & ~duplicate & ~row_full & ~col_full;
-  wire too_many_pivots = pivot_free & pivot_valid[5];
+  wire pivot_free = clear | (~|pivot_row_match & ~|pivot_col_match);
+  wire accepted = clear | ((status == 2'd0) & ~duplicate & ~row_full & ~col_full);
+  wire too_many_pivots = pivot_free & pivot_valid[5] & ~clear;
   wire pivot_overflow = accepted & too_many_pivots;
-  wire store_overflow = accepted & ~too_many_pivots & entry_valid[23];
-  wire store = accepted & ~too_many_pivots & ~entry_valid[23];
+  wire store_overflow = accepted & ~too_many_pivots & entry_valid[23] & ~clear;
+  wire store = accepted & ~too_many_pivots & (~entry_valid[23] | clear);
 
   // Clock gates open on registered state alone: the next free entry and pivot,
   // the valid entries, and a clear or reset. A gate's clock arrives well ahead
   // of its flops, so its enable has no room for the select or the decision,
   // which reach only data inputs. A record that is not stored writes zeros into
   // the next entry, which stays invalid, and leaves every valid entry as it was.
+  // On a clear every gate is open, so each entry and pivot writes only when it
+  // is the one that takes the record: the first, or the next free one.
   assign write = select & store;
   assign write_pivot = write & pivot_free;
+  wire        write_kept = write & ~clear;
+  wire        write_pivot_kept = write_pivot & ~clear;
   wire [23:0] next_entry = {entry_valid[22:0], 1'b1} & ~entry_valid;
   wire [5:0]  next_pivot = {pivot_valid[4:0], 1'b1} & ~pivot_valid;
+  wire [5:0]  target_pivot = clear ? 6'd1 : next_pivot;
 
-  // Write data is zero unless the record is stored. The dispatch never selects
-  // an analyzer that is being cleared or reset, so a wipe writes zeros too.
+  // Write data is zero unless the record is stored, and a wipe without a
+  // record writes zeros too. The first entry and pivot take the record on a
+  // clear; every other one writes only outside a clear.
   wire [9:0]  row_data = fail_row & {10{write}};
   wire [5:0]  col_data = fail_col & {6{write}};
+  wire [9:0]  row_data_kept = fail_row & {10{write_kept}};
+  wire [5:0]  col_data_kept = fail_col & {6{write_kept}};
   wire [9:0]  pivot_row_data = fail_row & {10{write_pivot}};
   wire [5:0]  pivot_col_data = fail_col & {6{write_pivot}};
-  wire [23:0] row_pair_data = row_match & {24{write}};
-  wire [23:0] col_pair_data = col_match & {24{write}};
-  wire [5:0]  new_row_flags = pivot_row_match | ({6{pivot_free}} & next_pivot);
-  wire [5:0]  new_col_flags = pivot_col_match | ({6{pivot_free}} & next_pivot);
+  wire [9:0]  pivot_row_data_kept = fail_row & {10{write_pivot_kept}};
+  wire [5:0]  pivot_col_data_kept = fail_col & {6{write_pivot_kept}};
+  wire [23:0] row_pair_data = row_match & {24{write_kept}};
+  wire [23:0] col_pair_data = col_match & {24{write_kept}};
+  wire [5:0]  new_row_flags = (pivot_row_match & {6{~clear}}) | ({6{pivot_free}} & target_pivot);
+  wire [5:0]  new_col_flags = (pivot_col_match & {6{~clear}}) | ({6{pivot_free}} & target_pivot);
   wire [5:0]  flag_column = {6{wipe}} | ({6{write_pivot}} & next_pivot);
 
   // line counts of a new entry (count minus one, all matching entries agree)
-  wire       row_seen = |row_match;
-  wire       col_seen = |col_match;
+  wire       row_seen = |row_match & ~clear;
+  wire       col_seen = |col_match & ~clear;
   wire [1:0] row_before = {|(row_match & row_count_high), |(row_match & row_count_low)};
   wire [1:0] col_before = {|(col_match & col_count_high), |(col_match & col_count_low)};
   wire [1:0] new_row_count = row_seen ? row_before + 2'd1 : 2'd0;
@@ -163,7 +183,10 @@ module bira_analyzer (
   // entries
   generate
     for (index = 0; index < 24; index = index + 1) begin : g_entry
-      wire write_entry = write & next_entry[index];
+      wire write_entry = index == 0 ? write & (next_entry[0] | clear) : write_kept & next_entry[index];
+      wire write_valid = index == 0 ? write : write_kept;
+      wire [9:0] row_write = index == 0 ? row_data : row_data_kept;
+      wire [5:0] col_write = index == 0 ? col_data : col_data_kept;
       wire data_clk;
       wire flag_clk;
       reg       valid;
@@ -196,9 +219,9 @@ module bira_analyzer (
       end
 
       always @(posedge data_clk) begin
-        valid <= write;
-        row <= row_data;
-        col <= col_data;
+        valid <= write_valid;
+        row <= row_write;
+        col <= col_write;
       end
 
       // own row of flags on a write, one column on a new pivot
@@ -238,6 +261,9 @@ module bira_analyzer (
   // pivots
   generate
     for (index = 0; index < 6; index = index + 1) begin : g_pivot
+      wire pivot_valid_write = index == 0 ? write_pivot : write_pivot_kept;
+      wire [9:0] pivot_row_write = index == 0 ? pivot_row_data : pivot_row_data_kept;
+      wire [5:0] pivot_col_write = index == 0 ? pivot_col_data : pivot_col_data_kept;
       wire pivot_clk;
       reg       valid;
       reg [9:0] row;
@@ -251,9 +277,9 @@ module bira_analyzer (
       );
 
       always @(posedge pivot_clk) begin
-        valid <= write_pivot;
-        row <= pivot_row_data;
-        col <= pivot_col_data;
+        valid <= pivot_valid_write;
+        row <= pivot_row_write;
+        col <= pivot_col_write;
       end
 
       assign pivot_valid[index] = valid;

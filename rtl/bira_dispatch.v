@@ -5,7 +5,8 @@
 // queues the closed analyzers and skipped regions for the engine in the order of
 // their last fails. It holds the record only while it would open a region with
 // no analyzer free and one closed, or would end a region with the close queue
-// full. An analyzer is free again from the cycle after the engine copies it.
+// full. An analyzer is free for a record stored on the edge at which the
+// engine copies it.
 // The region compares and the skip mark lookup are registered as the record
 // enters the compare stage, like the analyzers' matches.
 module bira_dispatch #(
@@ -37,11 +38,11 @@ module bira_dispatch #(
   integer analyzer;
   genvar index;
 
-  // analyzer states (free when neither open nor closed)
+  // analyzer states (free when neither open nor closed, or copied at this edge)
   wire [REGIONS-1:0] opened;
   wire [REGIONS-1:0] closed;
   wire [REGIONS-1:0] holds_region;
-  wire [REGIONS-1:0] free = ~opened & ~closed;
+  wire [REGIONS-1:0] free = (~opened & ~closed) | clear;
   wire [REGIONS-1:0] first_free = free & (~free + 1'b1);
 
   // Registered region compares and skip mark
