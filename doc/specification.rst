@@ -199,8 +199,8 @@ that applies:
    last fail, the analyzer becomes closed.
 3. A free analyzer exists. The lowest-numbered free analyzer opens for ``x``
    and takes the record (a single-record region opens and closes at once).
-4. Some analyzer is closed. The record waits in the compare stage until that
-   analyzer is copied and free.
+4. Some analyzer is closed. The record waits in the compare stage until the
+   engine copies that analyzer, and is stored at the edge of the copy.
 5. Every analyzer is open. Region ``x`` is skipped. If the record is its last
    fail, a result with status 4 is issued at once. Otherwise ``x`` is marked.
 
@@ -223,8 +223,9 @@ with ``last`` set) puts a token into the tile's close queue. The queue holds
 ``REGIONS + 2`` tokens. A token names either a closed analyzer or a skipped
 region number. The engine takes tokens in order. For an analyzer token it
 copies the analyzer's store into the closing register, and the analyzer is
-free from the next cycle. For a skipped token it loads the region number with
-status 4.
+free for a record stored at the edge of the copy: that record is decided
+against an empty store and becomes the first entry of its new region. For a
+skipped token it loads the region number with status 4.
 
 The last fail's entry is written to the store at the end of the store cycle,
 and the copy happens one cycle later, so a copy always contains it.
@@ -304,7 +305,8 @@ A lane accepts one record per cycle while its tile is not stalled, which is
 9.6 billion records a second for the block. A lane stalls only in these cases:
 
 * A record would open a region (rule 4 above) while no analyzer is free and at
-  least one is closed. It waits until the engine copies a closed analyzer.
+  least one is closed. It waits until the engine copies a closed analyzer, and
+  is stored at the edge of the copy.
 * A record would end a region while the close queue is full.
 * Results back up. With ``res_ready`` low, the output register, the top result
   buffer, the tile result stage and the engine's packing register fill, the
@@ -316,9 +318,13 @@ rate while its regions have three or more records each and results drain, as
 long as no two of its regions end on neighbouring records. When two open
 regions end on neighbouring records (at edges ``t`` and ``t + 1``), the engine
 copies the first at ``t + 1`` and the second only at ``t + 4``. If the next two
-records both open new regions, the first takes the analyzer freed at ``t + 1``
-and the second waits for the copy at ``t + 4``, a stall of two cycles. A stream of single-record regions runs
-at one record every three cycles. The output port carries one result a cycle
+records both open new regions, the first takes the analyzer copied at
+``t + 1`` and the second waits for the copy at ``t + 4``, at which it is stored,
+a stall of one cycle. A record that opens a region right after another
+region's end, with no analyzer free, is stored at the edge that copies the
+ended region's analyzer, which is the next edge when the engine has taken no
+region in the two edges before, so it waits no cycle. A stream of single-record regions runs at one record every three
+cycles. The output port carries one result a cycle
 for all eight lanes, so the block runs at the full rate of every lane only
 while the lanes' regions average eight records or more. The functional
 workload uses regions of 10 to 16 records with six pivots each.
