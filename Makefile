@@ -391,15 +391,22 @@ bumps: $(BUMP_STRAPS) scripts/bumps.py
 
 # Sign-off of both levels in every mode, for the functional workload and for random-fill shift
 SIGNOFF_JOBS ?= 4
+# Both workloads run, and the target fails unless each reads SIGNOFF PASS.
 signoff-tile: $(TILE_RESULTS)/bira_tile_typical.lib
-	signoff run signoff/bira_tile.toml -j $(SIGNOFF_JOBS); \
-	signoff run signoff/bira_tile.toml -j $(SIGNOFF_JOBS) -D workload=shift -D power_mode=shift; \
-	true
+	status=0; \
+	for options in "" "-D workload=shift -D power_mode=shift"; do \
+	  signoff run signoff/bira_tile.toml -j $(SIGNOFF_JOBS) $$options | tee /dev/stderr | \
+	    grep '^SIGNOFF PASS' > /dev/null || status=1; \
+	done; \
+	exit $$status
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/bira_top.toml -j $(SIGNOFF_JOBS); \
-	signoff run signoff/bira_top.toml -j $(SIGNOFF_JOBS) -D workload=shift -D power_mode=shift; \
-	true
+	status=0; \
+	for options in "" "-D workload=shift -D power_mode=shift"; do \
+	  signoff run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $$options | tee /dev/stderr | \
+	    grep '^SIGNOFF PASS' > /dev/null || status=1; \
+	done; \
+	exit $$status
 
 flat-timing:
 	scripts/flat_timing.sh --jobs $(SIGNOFF_JOBS)

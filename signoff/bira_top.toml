@@ -61,7 +61,14 @@ load_ff = 10
 # within a word, the protection type, and the write data and strobes above CLEAR's bit 0.
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[*]", "apb_pstrb[*]"]
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[1]", "apb_pwdata[2]",
+         "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+         "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+         "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+         "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+         "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[1]",
+         "apb_pstrb[2]", "apb_pstrb[3]"]
 reason = "registers are words, apb_pprot is ignored, and the only writable field is CLEAR (CONTROL bit 0, strobe 0)"
 
 # Clock-domain crossings (specification, "Counter reads across the clock domains")

@@ -8,7 +8,8 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Pitches: cell straps as in the tile, M7 every 40 rows
+# Pitches in rows: M5 and M6 every 16, as in the tile, whose router found markers at the via stacks
+# of M5 straps every 8 rows; M7 every 40.
 # M8 and M9 carry the bump current sideways. Half of each layer is supply, a VDD and a VSS strap
 # every 6.4 um, so that every 16 um bump pad lies over straps of both nets wherever it falls.
 set row_height 0.27
@@ -17,8 +18,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {8 * $row_height}] \
-  -offset [expr {2 * $row_height}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {16 * $row_height}] \
+  -offset [expr {4 * $row_height}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {16 * $row_height}] \
   -offset [expr {4 * $row_height}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch [expr {40 * $row_height}] \
