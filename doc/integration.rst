@@ -104,13 +104,13 @@ reset synchronously, so a reset acts only while its clock runs:
 * ``rst_n`` must stay low for at least four ``clk`` cycles and three
   ``apb_pclk`` periods, with both clocks running, so that the APB domain sees
   every core reset.
-* ``apb_presetn`` acts at the second rising edge of ``apb_pclk`` that samples
-  it low.
+* ``apb_presetn`` acts from the first rising edge of ``apb_pclk`` that samples
+  it low, even if it rises again before the next edge.
 
 The edges at which ``fail_ready``, ``res_valid``, ``apb_pready`` and
 ``apb_pslverr`` close and open are listed in the interface document, section
-"Ports across resets and modes". An APB access to a core register while the
-core is in reset ends with ``apb_pslverr``, so software can poll the STATUS
+"Ports across resets and modes". A counter read or CLEAR write while the core
+is in reset ends with ``apb_pslverr``, so software can poll the STATUS
 register's CORE_READY bit after a core reset.
 
 ``test_mode`` may change only while both resets are low and every clock is
@@ -126,24 +126,24 @@ Port delays count from the mean arrival of the port's clock at the block's own
 registers, not from the clock pin. A chip register that talks to the block
 should therefore see its clock at about the block's insertion delay above.
 
-===============================  ============  =============  ===========================
-ports                            mode          clock          outside the block, max
-===============================  ============  =============  ===========================
-``fail_valid``, ``fail_data``,   func          clk            333 ps, in and out
+===============================  ============  ========================  ===========================
+ports                            mode          clock                     outside the block, max
+===============================  ============  ========================  ===========================
+``fail_valid``, ``fail_data``,   func          clk                       333 ps, in and out
 ``fail_ready``
-``res_ready``, ``res_valid``,    func          clk            417 ps, in and out
+``res_ready``, ``res_valid``,    func          clk                       417 ps, in and out
 ``res_data``, ``res_lane``
-``apb_*`` except ``apb_pclk``    every mode    apb_pclk in    4.5 ns, in and out
-                                               func,
-                                               scan_clk0 in
-                                               shift and
+``apb_*`` except ``apb_pclk``    every mode    apb_pclk in func,         4.5 ns, in and out
+                                               scan_clk0 in shift and
                                                capture
-every other port                 shift,        the port's     2 ns, in and out
-                                 capture       group clock
-``rst_n``                        func          none           833 ps from the pin to its
-                                                              synchronizer, no hold check
-``scan_in``, ``scan_out``        func          none           no timing (false paths)
-===============================  ============  =============  ===========================
+every other port                 shift,        scan_clk0, except each    2 ns, in and out
+                                 capture       tile's ``scan_in`` and
+                                               ``scan_out``, which use
+                                               their group's clock
+``rst_n``                        func          none                      833 ps from the pin to its
+                                                                         synchronizer, no hold check
+``scan_in``, ``scan_out``        func          none                      no timing (false paths)
+===============================  ============  ========================  ===========================
 
 Every minimum delay is 0. An input may change as soon as the clock edge has
 reached the block's registers, and an output may change right after it. The

@@ -44,10 +44,11 @@ scan_out           out   18     scan_clk g  chain outputs, as ``scan_in``
 
 Both streams follow the valid/ready rule. A transfer happens at a rising edge
 of the stream's clock where valid and ready are both high. The sender may raise
-or drop ``fail_valid`` in any cycle. The block keeps ``res_valid`` high and
-``res_data`` and ``res_lane`` stable from the cycle it raises ``res_valid`` until
-the transfer. ``test_mode`` and ``scan_en`` change only as the test setup and
-the scan protocol allow.
+or drop ``fail_valid``, and change ``fail_data``, in any cycle. The record taken
+is the one on the port at the transfer edge. The block keeps ``res_valid`` high
+and ``res_data`` and ``res_lane`` stable from the cycle it raises ``res_valid``
+until the transfer. ``test_mode`` and ``scan_en`` change only as the test setup
+and the scan protocol allow.
 
 Tile ports
 ----------
@@ -72,11 +73,15 @@ scan_in     in    2      chain inputs
 scan_out    out   2      chain outputs (tied low in the RTL, stitched in the flow)
 ==========  ====  =====  ==========================================
 
+``fail_ready`` and ``res_valid`` are low after the first edge that samples
+``rst_n`` low, and ``fail_ready`` is high after the first edge that samples it
+high, so the first record is taken at the next edge.
+
 Ports across resets and modes
 -----------------------------
 
-Edges are counted from the first rising edge of the port's clock that samples
-the reset input low (closing) or high (opening).
+For the top's ports, edges are counted from the first rising edge of the
+port's clock that samples the reset input low (closing) or high (opening).
 
 =======================  ====================  ==================================
 port                     closes                opens
@@ -97,10 +102,12 @@ Registers
 
 The APB port has a 12-bit byte address and 32-bit data. Registers are words,
 and ``apb_paddr[1:0]`` is ignored. ``apb_pprot`` is ignored. Every access has at
-least one wait state. An APB-domain register answers in the cycle after the
-access phase begins. ``apb_prdata`` is only defined while ``apb_pready`` is
-high. A core-domain register answers after the counter
-handshake, about two ``clk`` cycles and three ``apb_pclk`` cycles later.
+least one wait state. Outside the first cycles after an APB reset, every access
+that needs no counter handshake, error responses included, completes with one
+wait state. ``apb_prdata`` is only defined while ``apb_pready`` is high. A
+core-domain register answers after the counter handshake, with four wait states
+at the nominal clocks, and seven in capture, where both domains run on
+``scan_clk0``.
 
 =================  =======  ======  ======  ===========================================
 address            name     access  domain  contents
@@ -132,7 +139,8 @@ access                                                 response
 an address not in the table                            ``apb_pslverr``, read data 0
 a write to ID, STATUS or a counter                     ``apb_pslverr``, no effect
 a read of CONTROL, also during a core reset            OKAY, data 0
-a CONTROL write without CLEAR (strobe or bit 0 low)    OKAY, no effect, no handshake
+a CONTROL write without CLEAR (strobe or bit 0 low)    OKAY, no effect, no handshake,
+                                                       also during a core reset
 a core register access while the core is in reset      ``apb_pslverr`` at once, read data 0
 a core register access waiting at a core reset         ``apb_pslverr``, read data 0
 =====================================================  ===============================

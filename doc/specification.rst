@@ -278,7 +278,8 @@ edge  register loaded
 So the result of a region leaves 11 cycles after its last fail entered, against
 12 allowed without contention. The compare stage took one of the three spare
 cycles and the packing register another, so one is left for a split of the
-coverage stage if timing asks for it.
+coverage stage if timing asks for it. A result with status 4 takes the same
+stages and the same latency.
 
 Every stage between two registers is a valid/ready stage with two entries
 and a registered ready. A record passes through an empty stage in one cycle. A
@@ -337,7 +338,8 @@ moves one result a cycle into the output stage, which, like every other stage,
 holds two entries behind a registered ready, so ``res_ready`` reaches only that
 stage. The arbiter grants whenever the output stage has room. When several
 buffers hold results at a grant, it takes the first one in lane order after the
-most recently granted lane (round robin). While ``res_ready`` is low, the output
+most recently granted lane (round robin). After a core reset the arbiter starts
+as if lane 7 had been granted last. While ``res_ready`` is low, the output
 stage holds the result on the port and the next one granted, so the result that
 follows a held one was chosen when the held one first appeared. ``res_valid``,
 ``res_data`` and ``res_lane`` stay stable until ``res_ready`` is seen high.
@@ -377,10 +379,10 @@ Edges are counted on ``clk``. Edge 0 is the first rising edge that samples
   its tile's reset registered beside its clock gates. No record can reach it
   before then, since the tile's input and compare stages are in reset from
   edge 4, and the dispatch closes no region in reset.
-* The APB domain keeps working. A read of a core register that is waiting when
-  the APB domain sees the core reset ends with ``apb_pslverr``. A read of a
-  core register that starts while the APB domain sees the core in reset ends
-  with ``apb_pslverr`` at once.
+* The APB domain keeps working. A counter read that is waiting when the APB
+  domain sees the core reset ends with ``apb_pslverr``. A counter read that
+  starts while the APB domain sees the core in reset ends with ``apb_pslverr``
+  at once.
 
 For release, edge 0 is the first rising edge that samples ``rst_n`` high.
 ``fail_ready`` rises after edge 1, so edge 2 is the first that can accept a
@@ -441,9 +443,9 @@ late. A clear is therefore never repeated after a core reset.
 
 The APB domain also synchronizes the core's ready flag. While it sees the core
 not ready, it ends a waiting access with ``apb_pslverr`` and answers every new
-core-register access with ``apb_pslverr``. A waiting access whose acknowledge
-change is seen at the same edge as the core reset, or earlier, completes
-normally with the copy that was made for it.
+counter read and CLEAR write with ``apb_pslverr``. A waiting access whose
+acknowledge change is seen at the same edge as the core reset, or earlier,
+completes normally with the copy that was made for it.
 
 Test modes
 ----------
@@ -474,8 +476,12 @@ While ``scan_en`` is high, ``fail_ready``, ``res_valid`` and ``apb_pready`` are
 held low, so shift data never reaches the neighbours. In capture the ports
 work as in function, on the scan clocks, so a capture-mode run can carry real
 traffic. Each functional path then launches on one group's clock and captures
-on the next edge of the other group's clock, so its cycle-level behaviour is
-the same as in function.
+on the next edge of the other group's clock. A round trip from the top through
+a tile of groups 1 to 3 (lanes 1 to 3 and 5 to 7) therefore takes one
+``scan_clk0`` period less than in function, and the results of those lanes
+leave one edge sooner (``res_valid`` rises after edge 10 of the latency table,
+counted on ``scan_clk0``). The tiles of lanes 0 and 4 share the top's clock and
+keep the latency of function.
 
 Entering and leaving test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
