@@ -109,8 +109,12 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 15
 export BIRA_REPAIR_HOLD_MARGIN = 15
 export BIRA_HOLD_BUFFER_PERCENT = 40
-# Port registers are balanced again on the routed wires (route_eco.tcl).
-export BIRA_PORT_BALANCE = 1
+# Port registers are balanced against the mean of all of clk's registers after the tree
+# (tile_balance.tcl). Late ones move one clock buffer up on the global routes beyond 20 ps
+# (grt_balance.tcl) and on the routed wires beyond 35 ps (port_late in port_balance.tcl), where the
+# ECO also judges them. Sign-off allows 41.65 ps.
+export BIRA_GRT_PORT_LATE = 20
+export BIRA_ECO_PORT_LATE = 35
 
 # Routing and reports
 # Timing is repaired once on the routed wires (route_eco.tcl) instead of at global route,

@@ -41,6 +41,24 @@ if {[info exists ::env(BIRA_TREE_BALANCE)]} {
   grt_summary balanced
 }
 
+# Port registers later than the mean of all of clk's registers by more than BIRA_GRT_PORT_LATE ps
+# move one clock buffer up (port_late in port_balance.tcl). On the top's global routes of the third
+# clean run they lay -0.7 to +36.0 ps from that mean at SS, and detailed routing moved the latest to
+# +47.9 ps. One that stays late after its move is left to the ECO on the routed wires.
+if {[info exists ::env(BIRA_GRT_PORT_LATE)]} {
+  set grt_update {
+    detailed_placement
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+  }
+  # An error may come before the update, so the routes are made again after it.
+  if {[catch {port_late $::env(BIRA_GRT_PORT_LATE) $grt_update} message]} {
+    puts "Port late: $message"
+    eval $grt_update
+  }
+  grt_summary "ports moved"
+}
+
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 set tree [top_tree_cells]
 foreach db_inst $tree {

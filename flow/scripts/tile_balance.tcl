@@ -62,7 +62,9 @@ if {abs($gap) > 20.0} {
   error "tile balance left $gap ps"
 }
 
-# Port registers of clk, on placement parasitics
-port_balance 25.0 tile_balance {estimate_parasitics -placement}
+# Port registers of clk, on placement parasitics, against the mean of all of clk's registers as
+# sign-off counts them. Balanced about their own mean, they lay 33 ps after that mean on the routed
+# top of the third clean run, and 51 of 555 missed the 41.65 ps allowed (43.1 ps).
+port_balance 15.0 tile_balance {estimate_parasitics -placement} all
 
 source [file join [file dirname [info script]] cts_repair.tcl]
