@@ -202,7 +202,7 @@ that applies:
 4. Some analyzer is closed. The record waits in the compare stage until the
    engine copies that analyzer, and is stored at the edge of the copy.
 5. Every analyzer is open. Region ``x`` is skipped. If the record is its last
-   fail, a result with status 4 is issued at once. Otherwise ``x`` is marked.
+   fail, a result with status 4 is issued. Otherwise ``x`` is marked.
 
 A record is never stalled waiting for an open region to close, because the
 last fail that would close it may be queued behind that record. Rule 4 waits
