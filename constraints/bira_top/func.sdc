@@ -61,6 +61,11 @@ set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # Counter copies and the handshake toggles cross to APB through synchronizers; the copy is bounded to one clk period.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# After a core reset the core clears its acknowledge toggle one cycle before it raises its ready
+# flag (specification, "Core reset alone"), and both cross under the bound above. The toggle is
+# bounded to 400 ps, so more than 400 ps lie between their arrivals at the synchronizers, less the
+# skew of the two launching flops, and one metastable resolution can't take both at one edge.
+set_max_delay 400 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_apb_regs/u_ack_sync/stage1*/D]
 # Requests and the APB reset cross to the core through synchronizers. The counter's address and clear
 # are written with the request toggle and taken by the core in the cycle after the toggle has left
 # its two synchronizer flip-flops, at least two clk periods after they were launched; a toggle's own
