@@ -632,12 +632,15 @@ registers (3,326 cells) the tile synthesizes to 36,272 cells (RTL 70d15be, flow
 report ``synth_cells_by_unit.rpt``) and places 32,331 logic cells at sign-off,
 with the clock tree and repair buffers in and fill, taps and decaps out.
 
-``REGIONS = 1`` comes nearest the requirements' figure (about 28,800 cells),
-but with one analyzer the first record of every region waits a cycle for the
-engine's copy, and the functional workload then runs at 8.92 records/ns
-against the 9.6 required. ``REGIONS = 2`` is the smallest value that keeps the
-full rate, so it is the design's value, and the planned tile is corrected to
-the measured size. The run record "Choosing REGIONS" has the figures.
+``REGIONS = 1`` comes nearest the requirements' figure (about 28,800 cells).
+Since an analyzer takes a new region on the edge of its copy, one analyzer
+keeps the full rate while a lane's regions follow one another, but a region
+that opens while another is open is then skipped, so a lane whose regions
+interleave loses their analysis. ``REGIONS = 2`` analyzes two interleaved
+regions at the full rate, so it stays the design's value, and the planned
+tile is corrected to the measured size. The run records "Choosing REGIONS"
+and "Closure from a clean checkout: the interleaved regions" have the
+figures.
 
 ==========================  ============  ========  ==============  ========
 size                        requirements  estimate  corrected plan  measured
