@@ -235,6 +235,30 @@ def interleave(lane, rng, regions):
     return stream
 
 
+# a region opening on the record after each end, two open in turn
+TURNOVER_LANE = 0
+TURNOVER_REGIONS = 170
+
+
+def turnover(lane, rng, regions):
+    # The first region to close has two records, so from then on each region
+    # ends four records after the one before and the next opens right behind it.
+    stream = Stream()
+    if lane != TURNOVER_LANE:
+        return stream
+    older = (1, repairable_region(rng, 2))
+    newer = (0, repairable_region(rng, 4))
+    for number in range(2, TURNOVER_REGIONS + 1):
+        for _ in range(2):
+            stream.send(newer[0], *newer[1].pop(0))
+            fail = older[1].pop(0)
+            stream.send(older[0], *fail, last=not older[1])
+        older = newer
+        newer = (number % 128, repairable_region(rng, 4)) if number < TURNOVER_REGIONS else None
+    stream.send_region(older[0], older[1])
+    return stream
+
+
 # skipped regions
 def skip(lane, rng, regions):
     stream = Stream()
@@ -353,6 +377,7 @@ CASES = {
     "directed": directed,
     "onefail": onefail,
     "interleave": interleave,
+    "turnover": turnover,
     "skip": skip,
     "random": random_traffic(800, completions=40, near=30, low=12, fallback=16, probes=36,
                              dense=[REPAIRED] * 6 + [STORE_OVERFLOW] * 2 + [UNREPAIRABLE] * 4),

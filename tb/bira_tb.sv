@@ -9,6 +9,7 @@ module bira_tb;
   localparam int SPEC_LATENCY = 11;
   localparam int ONEFAIL_BUFFERED = 12;
   localparam int RANDOM_PASSES = 2;
+  localparam int TURNOVER_WINDOW = 600;
   localparam logic [31:0] END_OF_RECORDS = 32'hffff_ffff;
   localparam logic [63:0] END_OF_RESULTS = 64'hffff_ffff_ffff_ffff;
   localparam logic [31:0] UNREAD32 = 32'hdead_beef;
@@ -851,12 +852,13 @@ module bira_tb;
   endtask
 
   // Rule 4 at full rate: the record that opens a region while every analyzer
-  // is taken waits until the engine has copied a closed one. The last fail is
-  // stored 4 edges after the port takes it, copied at the next edge, or 3
-  // edges after the previous copy, and the analyzer is free for a record
-  // stored after the copy edge. A wait in the tile's compare stage reaches the
-  // port once the stages in between are full, so a port stall is allowed
-  // while the port offers one of the next ten records.
+  // is taken waits until the engine copies a closed one, and is stored at the
+  // edge of the copy. The last fail is stored 4 edges after the port takes it,
+  // copied at the next edge, or 3 edges after the previous copy, and the
+  // analyzer is free for a record stored at the copy edge. A wait in the
+  // tile's compare stage reaches the port once the stages in between are
+  // full, so a port stall is allowed while the port offers one of the next
+  // ten records.
   function automatic void predict_rule4(int lane);
     int regions;
     int state [3];
@@ -882,7 +884,7 @@ module bira_tb;
       hit = -1;
       closed = -1;
       for (int a = 0; a < regions; a++)
-        if (state[a] == 2 && copy_at[a] < store) state[a] = 0;
+        if (state[a] == 2 && copy_at[a] <= store) state[a] = 0;
       if (skipped[region]) begin
         if (record[23]) begin
           skipped[region] = 1'b0;
@@ -903,10 +905,10 @@ module bira_tb;
           else skipped[region] = 1'b1;
           continue;
         end
-        delay += copy_at[closed] + 1 - store;
-        predicted_stalls[lane] += int'(copy_at[closed] + 1 - store);
+        delay += copy_at[closed] - store;
+        predicted_stalls[lane] += int'(copy_at[closed] - store);
         for (int j = i; j < i + 10 && j < MAX_RECORDS; j++) stall_allowed[lane][j] = 1'b1;
-        store = copy_at[closed] + 1;
+        store = copy_at[closed];
         hit = closed;
       end
       state[hit] = 1;
@@ -1131,6 +1133,44 @@ module bira_tb;
     count_stalls = 1'b0;
     check_stalls("interleave");
     check_counters("interleave counters");
+
+    // Two regions of four records are open in turn on one lane, and each new
+    // region opens on the record after the other's end. The engine copies the
+    // ended region's analyzer at the edge that stores that record, so the lane
+    // runs at the full rate.
+    load_case("turnover", 0, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) predict_rule4(lane);
+    core_cycles(1);
+    start_lanes();
+    count_stalls = 1'b1;
+    wait_case(200);
+    drain(40);
+    count_stalls = 1'b0;
+    check_stalls("turnover");
+
+    // rate from the 20th record on
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint edge20 = -1;
+      int seen = 0;
+      int taken;
+      if (in_count[lane] == 0) continue;
+      if (in_count[lane] < 20 + TURNOVER_WINDOW) begin
+        fail($sformatf("turnover lane %0d: %0d records, %0d needed for the rate window", lane, in_count[lane],
+                       20 + TURNOVER_WINDOW));
+        continue;
+      end
+      for (longint e = lane_first[lane]; e <= lane_last[lane] && edge20 < 0; e++)
+        if (history_accept[e & HISTORY_MASK][lane]) begin
+          if (seen == 20) edge20 = e;
+          seen++;
+        end
+      taken = history_count(lane, FAILS, edge20, edge20 + TURNOVER_WINDOW - 1);
+      $display("turnover lane %0d: %0d records in %0d cycles from edge %0d", lane, taken, TURNOVER_WINDOW, edge20);
+      if (taken != TURNOVER_WINDOW)
+        fail($sformatf("turnover lane %0d: %0d records in %0d cycles from edge %0d, one a cycle specified", lane,
+                       taken, TURNOVER_WINDOW, edge20));
+    end
+    check_counters("turnover counters");
   endtask
 
   task automatic run_skip();
