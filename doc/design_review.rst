@@ -43,10 +43,11 @@ First review
      - high
      - An analyzer stayed busy for three cycles after its last fail, so regions
        of eight fails ran at 80% of the rate with ``res_ready`` high.
-     - The store is copied into the closing register and the analyzer is free
-       in the next cycle. The stall cases are stated exactly.
-     - bench runs ``stalls`` (one-fail regions, two interleaved regions) and
-       ``workload``
+     - The store is copied into the closing register, and the analyzer takes
+       a new region's first record on the edge of the copy. The stall cases
+       are stated exactly.
+     - bench runs ``stalls`` (one-fail regions, two interleaved regions, and
+       regions that open on the record after another's end) and ``workload``
    * - R4
      - high
      - ``REGIONS + 1`` overlapping regions (A1, B1, C1, A2 last) hung a lane,
