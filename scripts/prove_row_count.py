@@ -28,7 +28,7 @@ PAIRS = [(i, j) for i in range(ENTRIES) for j in range(i + 1, ENTRIES)]
 # the stored counts at the bottom.
 PROBE = [("row_match", 24), ("row_match_held", 24), ("col_match_held", 24), ("pivot_row_match_held", 6),
          ("pivot_col_match_held", 6), ("same_row", 1), ("same_col", 1), ("written", 1), ("written_pivot", 1),
-         ("local_rst_n", 1), ("pivot_valid", 6), ("col_count_stored", 48), ("row_count_stored", 48)]
+         ("renewed", 1), ("local_rst_n", 1), ("pivot_valid", 6), ("col_count_stored", 48), ("row_count_stored", 48)]
 PROBE_WIDTH = sum(width for _, width in PROBE)
 
 
@@ -104,10 +104,6 @@ TILE = """module {top} (
   (* keep *) wire present = &invariant;
   (* keep *) wire proved = &invariant && &lemma;
 {mutant}
-  // proved by the dispatch task of this script
-  always @(*) begin
-    assume (!(select[0] & clear[0]) && !(select[1] & clear[1]));
-  end
 endmodule
 """
 
@@ -136,32 +132,6 @@ MUTANT = """
   (* keep *) wire previous_equal = !started || &equal_held;
 """
 
-
-DISPATCH_MITER = """module miter (
-  input wire       clk,
-  input wire       rst_n,
-  input wire       record_valid,
-  input wire       record_last,
-  input wire [6:0] record_region,
-  input wire       next_load,
-  input wire [6:0] next_region,
-  input wire       load_ready
-);
-  wire [1:0] select;
-  wire [1:0] clear;
-
-  bira_dispatch #(.REGIONS(2)) u_dispatch (
-    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .record_valid(record_valid), .record_ready(),
-    .record_last(record_last), .record_region(record_region), .next_load(next_load),
-    .next_region(next_region), .select(select), .clear(clear), .images({{2698{{1'b0}}}}),
-    .load_valid(), .load_ready(load_ready), .load_skip(), .load_region(), .load_image()
-  );
-
-  always @(*) begin
-    assert (!(select[0] & clear[0]) && !(select[1] & clear[1]));
-  end
-endmodule
-"""
 
 # Every flop starts at zero, as in sign-off's own proofs.
 SBY = """[options]
@@ -257,11 +227,12 @@ def sby(folder, sources, top, mode, depth, engine):
 
 
 def cut(source):
-    """The analyzer with its store decision free except for the row-full flag and the full store."""
+    """The analyzer with its store decision free except for the row-full flag and the full store, both of
+    which a clear overrides, since its record is decided against an empty store."""
     text = replace(source, "  input  wire          scan_en,\n",
                    "  input  wire          scan_en,\n  input  wire          choice,\n", "bira_analyzer")
-    return replace(text, "  wire store = accepted & ~too_many_pivots & ~entry_valid[23];",
-                   "  wire store = choice & ~row_full & ~entry_valid[23];", "bira_analyzer")
+    return replace(text, "  wire store = accepted & ~too_many_pivots & (~entry_valid[23] | clear);",
+                   "  wire store = choice & (clear | (~row_full & ~entry_valid[23]));", "bira_analyzer")
 
 
 def facts(entries):
@@ -369,12 +340,6 @@ def main(argv):
             summary += ", first " + " ".join(f"{name} {seen} ({expected} expected)" for name, seen, expected in wrong[:3])
         print(f"{'FAIL' if wrong else 'PASS'} {task}: {summary}, {time.monotonic() - start:.0f} s (logs {OUT / task})",
               flush=True)
-
-    # dispatch lemma
-    start = time.monotonic()
-    seen = sby(OUT / "dispatch", {"bira_dispatch.v": common["bira_dispatch.v"], "miter.sv": DISPATCH_MITER}, "miter",
-               "prove", 1, "abc pdr")
-    report("dispatch", [("select_clear", seen, "PASS")], start)
 
     # invariants of the store, on the analyzer with a free store decision
     start = time.monotonic()
