@@ -197,7 +197,7 @@ Test
 ----
 
 dft/bira_top.stil is the STIL protocol of the whole block. It holds 18 scan
-chains: top chains ``2t`` and ``2t + 1`` are tile ``t``'s, 2,838 flip-flops
+chains: top chains ``2t`` and ``2t + 1`` are tile ``t``'s, 2,839 flip-flops
 each, and chains 16 and 17 are the top's own, 1,597 each. ``scan_en`` is the
 scan enable and ``test_mode`` selects the scan clocks. The ``test_setup`` macro
 holds both resets low with every clock stopped while it raises ``test_mode``,
