@@ -393,6 +393,9 @@ cycles while both clocks run, so that the APB domain sees every core reset.
 The core holds its acknowledge toggle unchanged for the whole reset. After the
 reset it clears the toggle first and signals that it is ready one cycle later,
 so the APB domain never reads a cleared toggle as an answer to its request.
+The toggle's crossing is bounded to 400 ps in the functional constraints, so
+the two arrive at their synchronizers at least 400 ps apart, less the skew of
+their launching flops, and one metastable resolution can't swap them.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
