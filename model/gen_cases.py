@@ -13,6 +13,7 @@ from .stimulus import (
     Stream,
     decided_region,
     decided_traffic,
+    filled,
     mixed_traffic,
     probe_region,
     region_with_status,
@@ -179,6 +180,67 @@ def mark_back_to_back(stream, rng, regions, numbers):
     stream.send(skipped, 200, 20, last=True)
 
 
+def full_line_store(rows, columns, full_rows):
+    """Six pivots, then three more fails on the row of each pivot in full_rows and on the column of each other one.
+
+    The extra fails take the six pivot lines in turn, so an entry's index modulo six
+    names the pivot whose line it is on.
+    """
+    fails = [(rows[pivot], columns[pivot]) for pivot in range(6)]
+    fresh_rows = iter(rows[6:15])
+    fresh_columns = iter(columns[6:15])
+    for _ in range(3):
+        for pivot in range(6):
+            if pivot in full_rows:
+                fails.append((rows[pivot], next(fresh_columns)))
+            else:
+                fails.append((next(fresh_rows), columns[pivot]))
+    return fails
+
+
+def copy_edge_matches(stream, rng, regions, numbers):
+    # A full store ends while the other analyzers hold open regions, and the next
+    # region opens in the analyzer that the engine copies out. Its probe record is
+    # compared against the old store on the copy edge, on one of its full rows and
+    # one of its full columns. The old entries keep their line counts through the
+    # copy, so a registered match that escapes its mask drops the probe. The new
+    # region takes the copy edge itself (its first record waits for the copy and
+    # the probe follows) or opens one record later with the probe.
+    full = numbers[0]
+    held = numbers[1:regions]
+    newcomer = numbers[regions]
+    variants = (True, False) if held else (True,)
+    for analyzer in range(regions):
+        for at_copy in variants:
+            for full_rows in ((0, 1, 2), (3, 4, 5)):
+                full_columns = [line for line in range(6) if line not in full_rows]
+                for row_line, column_line in zip(full_rows, full_columns):
+                    rows = rng.sample(range(1024), 16)
+                    columns = rng.sample(range(64), 16)
+                    store = full_line_store(rows, columns, full_rows)
+                    _, outcomes, verdict = filled(store)
+                    assert outcomes.count("pivot") == 6 and outcomes.count("stored") == 18 and verdict.status == REPAIRED
+                    probe = (rows[row_line], columns[column_line])
+                    partner = (rows[15], columns[15])
+                    others = {number: repairable_region(rng, 3) for number in held}
+
+                    # open the store in the chosen analyzer, the others around it
+                    for index, number in enumerate(held[:analyzer] + [full] + held[analyzer:]):
+                        fail = store.pop(0) if number == full else others[number].pop(0)
+                        stream.send(number, *fail, idle=12 if index == 0 else 0)
+                    stream.send_region(full, store)
+
+                    if at_copy:
+                        stream.send(newcomer, *partner)
+                        stream.send(newcomer, *probe, last=True)
+                    else:
+                        stream.send(held[0], *others[held[0]].pop(0))
+                        stream.send(newcomer, *probe)
+                        stream.send(newcomer, *partner, last=True)
+                    for number in held:
+                        stream.send_region(number, others[number])
+
+
 def directed(lane, rng, regions):
     stream = Stream()
     if lane in (0, 7):
@@ -203,6 +265,7 @@ def directed(lane, rng, regions):
     probes_on_each_analyzer(stream, rng, regions, 0x20)
     if lane == 5:
         mark_back_to_back(stream, rng, regions, [0x74, 0x75, 0x76])
+    copy_edge_matches(stream, rng, regions, [0x44, 0x45, 0x46, 0x47])
     return stream
 
 
