@@ -65,7 +65,13 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks a
 # flag (specification, "Core reset alone"), and both cross under the bound above. The toggle is
 # bounded to 400 ps, so more than 400 ps lie between their arrivals at the synchronizers, less the
 # skew of the two launching flops, and one metastable resolution can't take both at one edge.
-set_max_delay 400 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_apb_regs/u_ack_sync/stage1*/D]
+# The bound is set once the synchronizer is a scan flop. The floorplan's scan swap makes every flop
+# anew, and the bound on a flop made before it was written back without its endpoint, as a bound on
+# every path of clk. The stages from the clock tree on and sign-off read these constraints again.
+set ack_sync [get_cells -quiet -filter "ref_name =~ SDFH*" u_apb_regs/u_ack_sync/stage1*]
+if {[llength $ack_sync] == 1} {
+  set_max_delay 400 -ignore_clock_latency -from [get_clocks clk] -to [get_pins [get_full_name $ack_sync]/D]
+}
 # Requests and the APB reset cross to the core through synchronizers. The counter's address and clear
 # are written with the request toggle and taken by the core in the cycle after the toggle has left
 # its two synchronizer flip-flops, at least two clk periods after they were launched; a toggle's own
