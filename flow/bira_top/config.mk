@@ -110,10 +110,10 @@ export HOLD_SLACK_MARGIN  = 15
 export BIRA_REPAIR_HOLD_MARGIN = 15
 export BIRA_HOLD_BUFFER_PERCENT = 40
 # Port registers are balanced against the mean of all of clk's registers after the tree
-# (tile_balance.tcl). Late ones move one clock buffer up on the global routes beyond 20 ps
-# (grt_balance.tcl) and on the routed wires beyond 35 ps (port_late in port_balance.tcl), where the
-# ECO also judges them. Sign-off allows 41.65 ps.
-export BIRA_GRT_PORT_LATE = 20
+# (tile_balance.tcl). Late ones move one clock buffer up on the routed wires beyond 35 ps (port_late
+# in port_balance.tcl), where the ECO also judges them. Sign-off allows 41.65 ps. On the global
+# routes (BIRA_GRT_PORT_LATE in grt_balance.tcl) the moves left the resizer's parasitics
+# inconsistent, and its repair stopped on EST-0104.
 export BIRA_ECO_PORT_LATE = 35
 
 # Routing and reports
