@@ -501,6 +501,30 @@ taps and fill.
      - not read
      - not read
      - "Closure from a clean checkout: the counters' group and the legalizer"
+   * - closure-tile-4
+     - 25fc2f3, moved to 7501c3f before the tree step
+     - bira_tile
+     - make from a clean clone on 8 threads, the RTL that takes a new region at the copy edge: routed to no marker (2 h 3 min), ECO round clean and unchanged, final report, GDS, views; bira_tile-workload and bira_tile-shift sign-off runs with --record (SIGNOFF PASS both)
+     - +24.0 at global route, +13.8 after detailed route (sign-off +13.755)
+     - 0.0
+     - +15.0 at global route, +9.4 after detailed route (sign-off +9.402)
+     - 0
+     - 0
+     - 35,682 synthesized
+     - 5,697.2 (sign-off)
+     - "Closure from a clean checkout: the interleaved regions"
+   * - closure-top-5
+     - abd4c18, global route again at 90fa868
+     - bira_top
+     - the top of the fourth clean run on closure-tile-4's views: placement, tree with the port registers balanced to the mean of all registers, global route with the corner repairs (first attempt stopped on EST-0104 after port register moves); detailed route not ended at the record
+     - -5.3 after the tree, +6.9 at global route (SS alone); -48.0 in a timing session of the same routes
+     - not read
+     - -70.6 after the tree, +14.1 at global route (FF alone), +15.0 in shift
+     - not read
+     - not routed at the record
+     - not read
+     - not read
+     - "Closure from a clean checkout: the interleaved regions"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top
@@ -576,4 +600,6 @@ fixed outline" (top-route-3.rst); and the shift timing of the hand-off views,
 "Shift timing of the hand-off views" (views-1.rst); the third clean run, "Closure from a clean
 checkout: the third run" (closure-2.rst), and its top after the legalizer's
 fix, "Closure from a clean checkout: the counters' group and the legalizer"
-(closure-3.rst).
+(closure-3.rst); the fourth clean run, on the RTL that takes a new region at
+the copy edge, "Closure from a clean checkout: the interleaved regions"
+(closure-4.rst).

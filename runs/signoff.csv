@@ -4,35 +4,35 @@ bira_tile-shift,bench_fails_per_ns,9.6038
 bira_tile-shift,bench_latency_cycles,11
 bira_tile-shift,bench_traffic_end_ns,2617.7
 bira_tile-shift,bench_traffic_start_ns,117.036
-bira_tile-shift,cell_area_um2,5676.83
+bira_tile-shift,cell_area_um2,5697.21
 bira_tile-shift,core_area_um2,8871.57
 bira_tile-shift,die_area_um2,9286.8
 bira_tile-shift,excepted_endpoints,0
 bira_tile-shift,exceptions,9
-bira_tile-shift,hold_slack_ns,0.005237
+bira_tile-shift,hold_slack_ns,0.009402
 bira_tile-shift,period_ns,0.833
-bira_tile-shift,power_mw,8.91973
-bira_tile-shift,setup_slack_ns,0.007163
-bira_tile-shift,synth_cells,36272
-bira_tile-shift,timed_endpoints,34813
-bira_tile-shift,wire_length_um,341444
+bira_tile-shift,power_mw,9.03106
+bira_tile-shift,setup_slack_ns,0.013755
+bira_tile-shift,synth_cells,35682
+bira_tile-shift,timed_endpoints,34825
+bira_tile-shift,wire_length_um,349635
 bira_tile-workload,bench_cycles,5889
 bira_tile-workload,bench_fails_per_ns,9.6038
 bira_tile-workload,bench_latency_cycles,11
 bira_tile-workload,bench_traffic_end_ns,2617.7
 bira_tile-workload,bench_traffic_start_ns,117.036
-bira_tile-workload,cell_area_um2,5736.76
+bira_tile-workload,cell_area_um2,5697.21
 bira_tile-workload,core_area_um2,8871.57
 bira_tile-workload,die_area_um2,9286.8
 bira_tile-workload,excepted_endpoints,0
 bira_tile-workload,exceptions,9
-bira_tile-workload,hold_slack_ns,0.008693
+bira_tile-workload,hold_slack_ns,0.009402
 bira_tile-workload,period_ns,0.833
-bira_tile-workload,power_mw,3.70568
-bira_tile-workload,setup_slack_ns,0.007369
-bira_tile-workload,synth_cells,36272
-bira_tile-workload,timed_endpoints,34813
-bira_tile-workload,wire_length_um,343023
+bira_tile-workload,power_mw,3.81557
+bira_tile-workload,setup_slack_ns,0.013755
+bira_tile-workload,synth_cells,35682
+bira_tile-workload,timed_endpoints,34825
+bira_tile-workload,wire_length_um,349635
 bira_top-shift,bench_cycles,2009
 bira_top-shift,bench_fails_per_ns,9.6038
 bira_top-shift,bench_latency_cycles,11

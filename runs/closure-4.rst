@@ -1,0 +1,235 @@
+Closure from a clean checkout: the interleaved regions
+======================================================
+
+A region that opened on the record right after another region's end waited a
+cycle while every other analyzer was open. The record of the last fail was
+stored at edge ``t`` and the engine copied its analyzer at ``t + 1``, but the
+dispatch counted an analyzer as free only once neither open nor closed, so the
+new region's first record was stored at ``t + 2``. Since 25fc2f3 an analyzer
+that the engine copies at an edge is free for a record stored at that edge.
+The analyzer then decides that record against an empty store, writes only its
+first entry and pivot (every gate is open on a clear), and masks the
+registered matches of the record that enters the compare stage on that edge,
+which were taken against the region being copied out. This record follows
+the fourth ``make`` run from a clean clone that the change needs, with the
+other changes that went into the same layout.
+
+The stream and the rate
+-----------------------
+
+A stream of one record a cycle on one tile, ``res_ready`` high, with two
+regions of four records open in rotation and each new region on the record
+after an end (A1 B1 A2 B2 C1 A3 C2 A4 D1 ...), measured over 600 cycles in a
+probe bench of the tile alone (Icarus, outside the repository):
+
+================================  ==============  ============
+stream                            before 25fc2f3  at 25fc2f3
+================================  ==============  ============
+``REGIONS = 2``, regions of 4     481 records     600 records
+``REGIONS = 3``, regions of 6     515 records     600 records
+``REGIONS = 1``, regions of 10    2,781 of 3,000  3,000 of 3,000
+to 16 in a row, 3,000 cycles
+================================  ==============  ============
+
+The testbench's ``stalls`` test now plays this stream as the case
+``turnover`` on lane 0 of the top and checks 600 records in 600 cycles and no
+stall (14c8255). Built on the RTL before 25fc2f3 it fails with 480 records
+in 600 cycles, 167 stall cycles and the ``interleave`` case's stalls twice
+the specification's count. On 25fc2f3 it passes, and the rule 4 prediction,
+now taking an analyzer as free at its copy edge, equals the measured stalls
+of ``interleave`` on every lane (4 of 4 on lane 0, where the old prediction
+said 8).
+
+With one analyzer a lane whose regions follow one another now keeps the
+full rate too (last row), which the run record "Choosing REGIONS" had found
+at 8.92 records/ns. ``REGIONS`` stays 2, since one analyzer skips every
+region that opens while another is open.
+
+The sign-off mutant run on 25fc2f3 (``--only mutants``, 4 jobs, 1,051 s)
+passed and listed one new survivor, a stuck-at-1 bit of the new mask in
+``row_match`` (entry 17 of tile 1's analyzer 0). A wipe leaves the line
+counts of the entries it does not write, so a stale match with such an entry
+reads its old count, and the record is dropped as row-full when that entry's
+row held four fails. The ``directed`` case now ends on every lane with a
+region of 24 stored fails on six full lines in each analyzer in turn, then a
+record on one full row and one full column, either right after a new region
+opened at the copy edge or after the analyzer was only cleared (413ec7e).
+Built with the mask's bit 17 forced to 1 in every analyzer, ``directed``
+fails on all eight lanes, and with any one of the 60 mask bits of entries
+and pivots forced to 1 it fails too, where the old cases let 24 of them pass.
+The sign-off mutant run on 413ec7e caught the survivor in ``directed`` and
+left the four known ones (a counter bit past the count run's reach, the
+acknowledge synchronizer and two row count bits, each with its proof or
+count run), 28 of 30 and 18 of 20 caught. The row count proof (scripts/prove_row_count.py) had assumed
+that no analyzer is selected and cleared at one edge, which is no longer so:
+its lemma failed on the new dispatch. The proof now drops that assumption,
+lets a clear override the row-full flag and the full store in its cut
+decision as the analyzer does, and carries the ``renewed`` flag in its probe.
+It reads 354 of 354 store invariants, both row count survivors equal and the
+every-entry control failing, as before.
+
+The other changes in this layout
+--------------------------------
+
+* The acknowledge toggle's crossing to ``apb_pclk`` is bounded to 400 ps
+  (``set_max_delay`` in the functional constraints), so that the cleared
+  toggle reaches its synchronizer at least 400 ps before the ready flag after
+  a core reset, less the skew of their launching flops. See "The bound on the
+  acknowledge" below.
+* The unread-input allowance of the top's sign-off names ``apb_pwdata[1]``
+  to ``[31]`` and ``apb_pstrb[1]`` to ``[3]`` only, since bit 0 of each
+  feeds CLEAR.
+* ``make signoff-tile`` and ``make signoff-top`` fail unless both workloads
+  read SIGNOFF PASS. With a stand-in ``signoff`` on PATH that printed PASS
+  or FAIL, both targets exited 2 when either run failed and 0 when both
+  passed.
+* The top's M5 cell straps are every 16 rows, as in the tile, whose router
+  had found a quarter of its markers at the via stacks of 8-row straps.
+* The top's port registers are balanced after the tree against the mean of
+  all of clk's registers, as sign-off counts port skew, and no longer about
+  their own mean: the third clean run's routed top had them 33 ps after that
+  mean on average and 43.1 ps at worst (41.65 allowed). Late ones move one
+  clock buffer up on the global routes beyond 20 ps
+  (``BIRA_GRT_PORT_LATE``) and in the ECO beyond 35 ps
+  (``BIRA_ECO_PORT_LATE``), where the ECO now judges them.
+* The STIL protocol was written again: each analyzer holds one more flop, so
+  each tile chain is 2,839 flops long.
+
+The tile
+--------
+
+The clean clone at 25fc2f3 was moved forward (``git pull``) during the
+tile's placement to take the flow changes above before its tree step. The
+tile synthesized to 35,682 cells (analyzers 5,890 each, engine 20,567,
+dispatch 223). The tree step balanced 48 gates with 49 buffers and the 119
+port registers to -1.9 to +14.6 ps about the mean of all registers, and its
+repair reached +3.1 ps of setup at SS with 3,120 hold buffers. On the
+global routes::
+
+    Global route balance, before: setup WNS -33.8 ps, TNS -440.7 ps, hold WNS 1.5 ps
+    Gate balance: 185 gates of clk, 10 delayed by 10 buffers, gated groups -53.2 to +24.5 ps about the mean of all registers
+    Global route balance, balanced: setup WNS -38.3 ps, TNS -314.9 ps, hold WNS -1.4 ps
+    [INFO RSZ-0094] Found 1191 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 285 hold buffers.
+    Global route balance, repaired: setup WNS 24.0 ps, TNS 0.0 ps, hold WNS 15.0 ps
+
+The repair reached +24.0 ps of the 35 asked, where the third clean run had
+reached +30.8 ps from -15.6 ps.
+
+Detailed route took 2 h 3 min on 8 threads (peak memory 16.9 GB), in nine
+passes: 14,696, 4,746, 4,204, 266, 46, 10, 10, 3, 3 and 0 markers. The ECO
+round read, on the route's own extraction::
+
+    func  before setup WNS 13.8 ps, TNS 0.0 ps, hold WNS 9.4 ps, 0 slew and 0 capacitance misses
+    ECO status, func: clean changed 0 setup 13.8 hold 9.4 slew 0 capacitance 0 markers 0 port 12.7
+    ECO: func is clean, nothing to repair
+
+so 10.2 ps of setup were lost from global to detailed route (23.4 ps in the
+third clean run). The routed tile is runs/pictures/bira_tile_route.png, the
+flow's final report picture of this run.
+
+The tile's sign-off runs of the make run were stopped with it (see below).
+Two whole runs on the same build, by hand with ``--record`` and their own
+folders, 3 jobs each, side by side, read::
+
+    SIGNOFF PASS bira_tile-workload: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bira_tile-shift: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+=====================  ===============  ===============
+figure                 workload         shift
+=====================  ===============  ===============
+power                  3.816 mW         9.031 mW
+IR drop                0.228%           0.116%
+setup / hold slack     +13.8 / +9.4 ps  +13.8 / +9.4 ps
+port skew (SS)         13.4 ps          13.4 ps
+clock pin slew (TT)    57.8 ps          57.8 ps
+cell area              5,697.2 um2      5,697.2 um2
+wire length            349,635 um       349,635 um
+=====================  ===============  ===============
+
+They wrote the tile's rows of runs/signoff.csv (power 3.706 to 3.816 mW and
+8.920 to 9.031 mW, 36,272 to 35,682 synthesized cells, 34,813 to 34,825
+timed endpoints).
+
+The bound on the acknowledge
+----------------------------
+
+The make run went on to the top, whose tree step ended at -1,047 ps of setup
+and whose global routes read -1,350.9 ps (TNS -1,386 ns). The worst path ran
+from ``fail_valid[7]`` to ``u_counters/fail_event[7]``, held to 400 ps::
+
+    400.00  400.00   max_delay
+    -41.81  358.19   library setup time
+                    -1000.86   slack (VIOLATED)
+
+The bound had been written as ``-to`` the D pin of the synchronizer's first
+flop, and the synthesis stage's constraints held it. The floorplan's scan
+swap (flow/scripts/scan_swap.tcl) destroys every flop and creates its scan
+twin under the same name, and the timer dropped the destroyed pin from the
+exception, which the floorplan then wrote back as::
+
+    set_max_delay -ignore_clock_latency\
+        -from [get_clocks {clk}] 400.0000
+
+a bound of 400 ps on every path that starts at clk, which placement and the
+tree's repair then worked against. The run was stopped there. A bound
+``-through`` the toggle's net, which the swap keeps, crashed the timer
+(signal 11 in ``sta::ExceptionThru::matches``). The bound is now set only
+once the synchronizer is a scan flop (abd4c18): synthesis and the floorplan
+see no bound, and the stages from the tree on, which read the constraints
+again, and sign-off do. On the placed top the bound reads 274.8 ps of slack
+and ``fail_event[7]`` is back at +395.1 ps (TT, placement wires). The top
+was started again from its synthesis on the same tile.
+
+The top
+-------
+
+Started again at abd4c18, the top placed with a legalizer displacement of
+26,002 um (HPWL +2%). The tree step balanced the top's registers to 4.9 ps
+of the tiles' 464.8 ps insertion and its 559 port registers to -14.4 to
++14.4 ps about the mean of all of clk's registers (46 buffers, 15 branches,
+24 gates moved up the tree); its repair ended at -5.3 ps of setup and
+-70.6 ps of hold (157 hold buffers, at a counters' scan input).
+
+On the global routes the port registers' moves of ``BIRA_GRT_PORT_LATE``
+(30 clock pins, latest port register +19.8 ps) left the resizer's
+parasitics inconsistent, and the repair after them stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The moves were taken out of the top's settings (90fa868) and the global route
+step run again. grt_balance.tcl keeps them for a level that sets the
+variable, since a change to it would build the tile's route again, and no
+level sets it now. The step then read:
+
+=================================================  ==========  ==========
+global route                                       setup SS    hold FF
+=================================================  ==========  ==========
+both corners, before repair                        -117.4 ps   -16.0 ps
+after grt_balance.tcl's repair (both corners)      -22.3 ps    -21.7 ps
+after the repair at FF alone                       n/a         +14.1 ps
+shift, after the repair at FF alone                n/a         +15.0 ps
+after the repair at SS alone (margin 50)           +6.9 ps     n/a
+=================================================  ==========  ==========
+
+The shift repair at FF added 182 hold buffers and 4 ahead of tile scan
+inputs (worst ``u_tile7/scan_in[1]`` at +30.4 ps), and the repair at SS
+alone stopped short of its margin (RSZ-0062).
+
+The third clean run had reached +38.2 ps there from -1.2 ps. A timing
+session of the final global routes at SS with the flow's constraints
+(outside make) read the port registers -20.5 to +26.9 ps about the mean of
+all registers, and its worst paths were the lanes' input budgets, from
+``fail_valid[0]`` to ``u_lane_pipe0/u_port_stage/write_select`` at -48.0 ps
+and the valid flags of the port stages of lanes 0, 1, 2 and 6 at -30 to
+-46 ps. The port stages now sit on the mean of all registers, about 30 ps
+earlier than on the third clean run's routed top, and each input budget
+loses what its capturing register gains. That session and the repair's own
+summary (+6.9 ps) disagree, which is not yet explained. The acknowledge
+bound read +145.2 ps there.
+
+Detailed routing started from these routes; it had not ended when this
+record was written, and the top's ECO, final report, views and sign-off runs
+have not run. The top's port stages may need a balance that keeps them
+late of the mean by part of the 41.65 ps that port skew allows, so that
+their input budgets keep the slack they had.

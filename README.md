@@ -26,60 +26,59 @@ The design is **not signed off**. The requirements count it signed off when
 one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and
 the project's scripts pass, and that run has not reached its end.
 
+The RTL changed at 25fc2f3: an analyzer that the engine copies at an edge
+takes a new region's first record at that edge, so a region that opens on the
+record after another region's end no longer waits a cycle (record "Closure
+from a clean checkout: the interleaved regions"). With it, the top's
+functional constraints bound the acknowledge toggle's crossing to 400 ps, the
+top's grid has its M5 straps every 16 rows as the tile, and the top balances
+its port registers against the mean of all registers (balanced about their
+own mean, they had missed port skew by 1.45 ps on the third clean run's routed
+top). Both levels
+are therefore laid out again by a fourth `make signoff` from a clean clone
+(25fc2f3 on 8 threads, moved forward with the flow and top changes before
+each level's stages ran):
+
+- The tile synthesized to 35,682 cells and routed to no marker in 2 h 3 min.
+  Its ECO read setup +13.8 ps, hold +9.4 ps and port registers within
+  12.7 ps of the mean of all registers on its own extraction, and changed
+  nothing. Two whole sign-off runs on it, by hand with `--record`, read
+  SIGNOFF PASS in both workloads (3.816 mW and 9.031 mW, IR 0.228% and
+  0.116%, port skew 13.4 ps). make's own sign-off runs of the tile were
+  stopped with the make run, below.
+- The top's first attempt placed and built its tree against a 400 ps bound
+  on every path of clk: the acknowledge bound named a flop that the
+  floorplan's scan swap makes anew, and the floorplan wrote the bound back
+  without its endpoint. The bound is now set once the synchronizer is a scan
+  flop (abd4c18), and the top was started again by hand on the same tile.
+  Its tree put the port registers within 14.4 ps of the mean of all
+  registers, its global route repair reached +6.9 ps of setup at SS (the
+  third clean run +38.2 ps), and a timing session of the same routes read
+  -48.0 ps at the lanes' input budgets, whose port stages now capture about
+  30 ps earlier. Its detailed route had not ended at this commit, and its
+  ECO, final report, views and sign-off runs and the project's scripts have
+  not run on the new layouts.
+
 The last working builds (runs tile-eco-3 and top-eco-2-final, record "Port
 skew of the tile: a third ECO round") read SIGNOFF PASS at both levels in both
-workloads, but they were reached by ECO rounds run by hand, on a top outline
-over the 92,500 um2 that the limits hold. Since then the top is placed at its
-fixed outline with every unit held by its data, the tile's tree balances its
-port registers to the mean arrival (port skew 13.2 ps of 41.65), both levels
-repair setup and hold on their global routes with margin for detailed
-routing, their routers run to no marker, and ECO rounds on the routed wires
-are a make stage that ends when every mode is clean.
-
-The third `make signoff` from a clean clone (c21af4a on 8 threads, moved
-forward to 2902939 for the top) stands as follows (records "Closure from a
-clean checkout: the third run" and "... the counters' group and the
-legalizer"):
-
-- The tile is routed to no marker with +7.4 ps of setup and +8.7 ps of hold,
-  its ECO round changed nothing, and both of its sign-off runs in the make run
-  read SIGNOFF PASS on the recorded figures (`bira_tile-workload` 3.706 mW,
-  `bira_tile-shift` 9.035 mW, port skew 13.2 ps).
-- The top's global route had not ended on the first attempt: one resizer
-  buffer 0.22 um outside the counters' region made the legalizer pack the
-  whole group toward the region's edges. With group members moved into their
-  regions before legalization (2902939), the global route ends without
-  overflow, the repair reached +38.2 ps of setup at SS, and detailed routing
-  took 1 h 40 min to no marker. The routed top reads +6.3 ps of setup and
-  +7.3 ps of hold in function (own extraction, both corners), so its
-  functional ECO changed nothing.
-- Shift hold missed by 0.8 ps at two scan inputs of tile 6, whose wires up the
-  spine are faster routed than on their global routes. The ECO's 209 hold
-  buffers sent 409 nets through an ECO route that stopped twice on DRT-1231
-  and had not ended when the run was stopped. fd4a911 repairs shift hold on
-  the global routes, with 30 ps at the tiles' scan inputs (8 buffers), so that
-  the next run routes once.
-- A sign-off run of the routed top before its ECO (a scratch final report, not
-  the make run) read function setup +6.3 ps at SS and hold +7.3 ps at FF, the
-  two shift hold misses, and port skew 43.1 ps at SS against 41.65: the top
-  balances its port registers about their own mean, which lies 33 ps after
-  the mean of all registers once routed. The next run must balance them
-  against the mean of all registers, as the tile does.
+workloads on the RTL before 25fc2f3, reached by ECO rounds run by hand on a
+top outline over the 92,500 um2 that the limits hold.
 
 Open, each with its figure in signoff/pending:
 
-- `make_signoff`: the top from its global route on (fd4a911), its final
-  report and views, its sign-off runs and the project's scripts on both
-  levels. runs/signoff.csv holds the new tile's figures and the previous
-  top's.
+- `make_signoff`: the fourth clean run's top from its detailed route on, the
+  top's sign-off runs, make's own sign-off runs of both levels on the new
+  layouts and the project's scripts. runs/signoff.csv holds the new tile's
+  figures and the previous top's.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
 a later run are from the last working builds, runs tile-eco-3 (RTL 9f40ffe,
 flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), whose whole
 sign-off runs are in the record "Port skew of the tile: a third ECO round"
-(figures committed at 7ca5696 and 4c6ef18). They are from the previous top
-floorplan and tile tree, and will be made again by the closing run.
+(figures committed at 7ca5696 and 4c6ef18). They are from the RTL before
+25fc2f3 and the previous top floorplan and tile tree, and will be made again
+by the closing run.
 
 | target | specified | measured | run, commit |
 |---|---|---|---|
@@ -88,16 +87,16 @@ floorplan and tile tree, and will be made again by the closing run.
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of b61baee; proofs record "Row count survivors of the top: a proof" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
-| tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 36,272 synthesized, 32,331 logic cells placed | synthesis of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
+| tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 35,682 synthesized at 25fc2f3 (36,272 before); 32,331 logic cells placed before 25fc2f3 | synthesis of the fourth clean run at 25fc2f3 and of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same syntheses |
 | top outline | at most 92,500 um2 | 92,384 um2 (193.86 x 476.55 um), placed; top-eco-2-final (RTL 70d15be, flow 8eb37c1) was 97,062 um2 | top-floorplan-1 at 82dd608, record "The top at its fixed outline" |
 | tile setup / hold, all modes | met | met (+7.2 ps / +5.2 ps) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
-| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.706 mW func, 0.153%; shift 9.035 mW, 0.107% | `bira_tile-workload` (recording run) and `bira_tile-shift` runs of closure-tile-3 at c21af4a |
+| tile power, IR drop (inside the tile) | IR at most 0.6% | 3.816 mW func, 0.228%; shift 9.031 mW, 0.116% | `bira_tile-workload` and `bira_tile-shift` recording runs on closure-tile-4 (25fc2f3, flow 7501c3f), by hand |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| clock port skew, new layouts | at most 41.65 ps | tile 13.2 ps at SS (sign-off), 14.3 ps from the mean in the ECO's extraction; top 43.1 ps at SS, **not met** (51 of 555 port registers over, the output stage latest) | tile: `bira_tile-shift` and `bira_tile-workload` runs of closure-tile-3 at c21af4a; top: sign-off run of closure-top-4 before its ECO (scratch final report at 2902939), record "Closure from a clean checkout: the counters' group and the legalizer" |
-| tile setup / hold, new flow, all modes | met | met (+7.4 ps / +8.7 ps); SIGNOFF PASS in `bira_tile-workload` and `bira_tile-shift`, both run by make on the recorded figures | closure-tile-3 at c21af4a (make signoff from a clean clone, 8 threads), records "Closure from a clean checkout: the third run" and "... the counters' group and the legalizer" |
-| top setup / hold after detailed route, fixed outline | met | function +6.3 ps / +7.3 ps; shift hold -0.8 ps at two tile scan inputs, **not met** (own extraction, and the same in a sign-off run before the ECO on a scratch final report) | closure-top-4, the top of the third clean run at 2902939, record "Closure from a clean checkout: the counters' group and the legalizer" |
+| clock port skew, new layouts | at most 41.65 ps | tile 13.4 ps at SS (sign-off), 12.7 ps from the mean in the ECO's extraction; top 43.1 ps at SS on the previous layout, **not met** (51 of 555 port registers over, the output stage latest); the new top's tree put its port registers within 14.4 ps of the mean, not yet routed | tile: recording runs on closure-tile-4 (25fc2f3, flow 7501c3f); new top: closure-top-5 at abd4c18; previous top: sign-off run of closure-top-4 before its ECO (scratch final report at 2902939), record "Closure from a clean checkout: the counters' group and the legalizer" |
+| tile setup / hold, new flow, all modes | met | met (+13.8 ps / +9.4 ps); SIGNOFF PASS in `bira_tile-workload` and `bira_tile-shift`, run by hand with `--record` on the make-built tile (make's own sign-off runs were stopped) | closure-tile-4 at 25fc2f3 (make from a clean clone, 8 threads, flow 7501c3f), record "Closure from a clean checkout: the interleaved regions" |
+| top setup / hold after detailed route, fixed outline | met | previous layout: function +6.3 ps / +7.3 ps; shift hold -0.8 ps at two tile scan inputs, **not met** (own extraction, and the same in a sign-off run before the ECO on a scratch final report). New top: +6.9 ps at global route (SS alone), a timing session of the same routes -48.0 ps at the lanes' input budgets; detailed route not ended | closure-top-4, the top of the third clean run at 2902939; closure-top-5 at abd4c18 and 90fa868, record "Closure from a clean checkout: the counters' group and the legalizer" |
 | clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py at c1f677c on the routed netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Scan shift at the 5 ns scan clock" |
@@ -155,8 +154,8 @@ own scripts: the IR budget (scripts/ir_budget.py), the bump check
 simulation (scripts/scan_sim.py) with its wrong-offset case, the four-state
 simulation and the SLVT share (scripts/check_slvt.py). It has not yet run to
 its end. The STIL step compares the committed protocol with one written from
-the layouts' chain reports. The protocol written from the chain reports of the
-third clean run equals the committed one. The tile's sign-off runs go beside
+the layouts' chain reports. The committed protocol was written from the
+placed chain reports of 25fc2f3's RTL (tile chains of 2,839 flops). The tile's sign-off runs go beside
 the top's build, and the top's two workloads run side by side.
 
 The project needs the tools of the machine image: `signoff` (the sign-off
