@@ -516,15 +516,27 @@ taps and fill.
    * - closure-top-5
      - abd4c18, global route again at 90fa868
      - bira_top
-     - the top of the fourth clean run on closure-tile-4's views: placement, tree with the port registers balanced to the mean of all registers, global route with the corner repairs (first attempt stopped on EST-0104 after port register moves); detailed route not ended at the record
+     - the top of the fourth clean run on closure-tile-4's views: placement, tree with the port registers balanced to the mean of all registers, global route with the corner repairs (first attempt stopped on EST-0104 after port register moves); not routed further (the lanes' input paths hold shift hold and function setup apart)
      - -5.3 after the tree, +6.9 at global route (SS alone); -48.0 in a timing session of the same routes
      - not read
      - -70.6 after the tree, +14.1 at global route (FF alone), +15.0 in shift
      - not read
-     - not routed at the record
+     - not routed
      - not read
      - not read
      - "Closure from a clean checkout: the interleaved regions"
+   * - closure-top-6
+     - this record's commit
+     - bira_top
+     - closure-top-5 with the port registers balanced about their own mean again: tree and global route with the corner repairs; detailed route running at the record
+     - +2.3 after the tree, +24.2 at global route (SS alone and after the shift repair)
+     - 0.0 at global route
+     - +11.9 after the tree, +15.0 at global route (FF alone), +15.0 in shift
+     - not read
+     - not routed at the record
+     - not read
+     - not read
+     - "Closure from a clean checkout: the interleaved regions", section "Port registers about their own mean again"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top

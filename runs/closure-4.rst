@@ -85,13 +85,13 @@ The other changes in this layout
   passed.
 * The top's M5 cell straps are every 16 rows, as in the tile, whose router
   had found a quarter of its markers at the via stacks of 8-row straps.
-* The top's port registers are balanced after the tree against the mean of
-  all of clk's registers, as sign-off counts port skew, and no longer about
-  their own mean: the third clean run's routed top had them 33 ps after that
-  mean on average and 43.1 ps at worst (41.65 allowed). Late ones move one
-  clock buffer up on the global routes beyond 20 ps
-  (``BIRA_GRT_PORT_LATE``) and in the ECO beyond 35 ps
-  (``BIRA_ECO_PORT_LATE``), where the ECO now judges them.
+* The top's ECO judges its port registers against the mean of all of clk's
+  registers, as sign-off counts port skew, and moves those later than
+  35 ps one clock buffer up (``BIRA_ECO_PORT_LATE``), and it no longer
+  balances them about their own mean: the third clean run's routed top had
+  them 33 ps after that mean on average and 43.1 ps at worst (41.65
+  allowed). Balancing them to that mean after the tree, and moving late ones
+  on the global routes, were tried in this run and taken out again (below).
 * The STIL protocol was written again: each analyzer holds one more flop, so
   each tile chain is 2,839 flops long.
 
@@ -222,14 +222,64 @@ session of the final global routes at SS with the flow's constraints
 all registers, and its worst paths were the lanes' input budgets, from
 ``fail_valid[0]`` to ``u_lane_pipe0/u_port_stage/write_select`` at -48.0 ps
 and the valid flags of the port stages of lanes 0, 1, 2 and 6 at -30 to
--46 ps. The port stages now sit on the mean of all registers, about 30 ps
-earlier than on the third clean run's routed top, and each input budget
-loses what its capturing register gains. That session and the repair's own
-summary (+6.9 ps) disagree, which is not yet explained. The acknowledge
-bound read +145.2 ps there.
+-46 ps. The acknowledge bound read +145.2 ps there.
 
-Detailed routing started from these routes; it had not ended when this
-record was written, and the top's ECO, final report, views and sign-off runs
-have not run. The top's port stages may need a balance that keeps them
-late of the mean by part of the 41.65 ps that port skew allows, so that
-their input budgets keep the slack they had.
+The +6.9 ps of the repair at SS was undone by the shift repair at FF that
+follows it (182 hold buffers). With a second repair at SS after the shift
+repairs (a trial of the step's order, not committed), the second repair
+started from the same -48.0 ps and stopped at -23.3 ps (RSZ-0062), and the
+routes then read function hold -5.4 ps at FF and shift hold +2.7 ps at FF.
+The lanes' input paths carry both bounds. ``fail_valid[0]`` reaches its port
+stage through 21 hold buffers, five of them added on the global routes. In
+shift at FF the input delay counts from ``u_result_buffer2/u_stage/data1[0]``
+(clock at 361.8 ps, the register nearest the mean of scan_clk0's
+registers), and the port stage's clock arrives at 506.8 ps, after the
+port balance's buffers and a resizer repeater on the clock wire::
+
+    92.67  396.36 ^ max_length18797/Y (BUFx12f_ASAP7_75t_SL)
+    88.68  485.04 ^ tile_balance_port_4318910/Y (BUFx4_ASAP7_75t_R)
+    20.81  505.85 ^ tile_balance_branch_618896/Y (BUFx8_ASAP7_75t_R)
+               2.74   slack (MET)
+
+so shift hold asks for about 150 ps of path delay, while in function at SS
+the same port stage captures at the mean of all registers, about 30 ps
+earlier than on the third clean run, and the budget no longer holds it. The
+trial was stopped and the step's order left as it was.
+
+The lanes' port stages need a clock that gives their input paths room for
+both bounds: later in function than the mean of all registers, or less late
+in shift than the port balance's branches put them.
+
+Port registers about their own mean again
+-----------------------------------------
+
+The tree step was run once more with the port registers balanced about
+their own mean, as in the third clean run, and the ECO's move of port
+registers later than 35 ps kept (the commit of this record). The tree put
+them at -25.0 to +11.0 ps about their mean with 21 buffers and no branch,
+and its repair ended at +2.3 ps of setup and +11.9 ps of hold. On the global
+routes:
+
+=================================================  ==========  ==========
+global route                                       setup SS    hold FF
+=================================================  ==========  ==========
+both corners, before repair                        -41.8 ps    +3.8 ps
+after grt_balance.tcl's repair (both corners)      +18.5 ps    +14.9 ps
+after the repair at FF alone                       n/a         +15.0 ps
+after the repair at SS alone (margin 50)           +24.2 ps    n/a
+shift, after the repair at FF alone                n/a         +15.0 ps
+=================================================  ==========  ==========
+
+The shift repair at FF added 11 hold buffers and 3 ahead of tile scan
+inputs, and a timing session of the final routes read function setup
++24.2 ps at SS and shift hold +15.0 ps at FF, so the shift repair no longer
+undoes the function repair. The port registers lay -1.5 to +44.4 ps from
+the mean of all registers at SS, their mean +30.7 ps, and 192 of the 559
+beyond the 35 ps at which the ECO moves them (41.65 ps allowed). On the
+third clean run detailed routing moved their mean 11 ps later. The ECO's
+moves will take those registers one clock buffer earlier, and their input
+budgets with them, which no run has measured yet.
+
+Detailed routing started from these routes and was still running when
+this record was written, and the top's ECO, final report, views and sign-off
+runs have not run on the new tile.

@@ -62,9 +62,12 @@ if {abs($gap) > 20.0} {
   error "tile balance left $gap ps"
 }
 
-# Port registers of clk, on placement parasitics, against the mean of all of clk's registers as
-# sign-off counts them. Balanced about their own mean, they lay 33 ps after that mean on the routed
-# top of the third clean run, and 51 of 555 missed the 41.65 ps allowed (43.1 ps).
-port_balance 15.0 tile_balance {estimate_parasitics -placement} all
+# Port registers of clk, on placement parasitics, about their own mean, which lies about 30 ps after
+# the mean of all registers. Their input paths need that time: centred on the mean of all registers,
+# the lanes' port stages lost it from their input budgets at SS, and shift hold at FF, counted from a
+# register 145 ps before them, kept its hold buffers there (-48.0 ps on the global routes of the
+# fourth clean run). The tail beyond 35 ps moves up in the ECO (BIRA_ECO_PORT_LATE): 51 of 555 lay
+# over the 41.65 ps allowed, up to 43.1 ps, on the routed top of the third clean run.
+port_balance 25.0 tile_balance {estimate_parasitics -placement}
 
 source [file join [file dirname [info script]] cts_repair.tcl]

@@ -32,9 +32,8 @@ record after another region's end no longer waits a cycle (record "Closure
 from a clean checkout: the interleaved regions"). With it, the top's
 functional constraints bound the acknowledge toggle's crossing to 400 ps, the
 top's grid has its M5 straps every 16 rows as the tile, and the top balances
-its port registers against the mean of all registers (balanced about their
-own mean, they had missed port skew by 1.45 ps on the third clean run's routed
-top). Both levels
+its late port registers in the ECO against the mean of all registers, which
+the third clean run's routed top had missed by 1.45 ps. Both levels
 are therefore laid out again by a fourth `make signoff` from a clean clone
 (25fc2f3 on 8 threads, moved forward with the flow and top changes before
 each level's stages ran):
@@ -51,13 +50,17 @@ each level's stages ran):
   floorplan's scan swap makes anew, and the floorplan wrote the bound back
   without its endpoint. The bound is now set once the synchronizer is a scan
   flop (abd4c18), and the top was started again by hand on the same tile.
-  Its tree put the port registers within 14.4 ps of the mean of all
-  registers, its global route repair reached +6.9 ps of setup at SS (the
-  third clean run +38.2 ps), and a timing session of the same routes read
-  -48.0 ps at the lanes' input budgets, whose port stages now capture about
-  30 ps earlier. Its detailed route had not ended at this commit, and its
-  ECO, final report, views and sign-off runs and the project's scripts have
-  not run on the new layouts.
+  With its port registers balanced to the mean of all registers, the global
+  routes read -48.0 ps at the lanes' input budgets: those port stages
+  captured about 30 ps earlier in function, and in shift, clocked about
+  145 ps after the input reference at FF, they took hold buffers from the
+  shift repair. Balanced about their own mean again, as in the third clean
+  run, the top's global routes read function setup +24.2 ps at SS and shift
+  hold +15.0 ps at FF after every repair, with the port registers -1.5 to
+  +44.4 ps from the mean of all registers (192 of 559 beyond the 35 ps at
+  which the ECO moves them one clock buffer up). Its detailed route was
+  running at this commit, and its ECO, final report, views and sign-off
+  runs and the project's scripts have not run on the new layouts.
 
 The last working builds (runs tile-eco-3 and top-eco-2-final, record "Port
 skew of the tile: a third ECO round") read SIGNOFF PASS at both levels in both
@@ -94,9 +97,9 @@ by the closing run.
 | tile power, IR drop (inside the tile) | IR at most 0.6% | 3.816 mW func, 0.228%; shift 9.031 mW, 0.116% | `bira_tile-workload` and `bira_tile-shift` recording runs on closure-tile-4 (25fc2f3, flow 7501c3f), by hand |
 | top setup / hold, all modes | met | met (+0.2 ps to `res_data[56]`, +5.6 ps between registers / +4.7 ps) | `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | clock port skew | at most 41.65 ps | tile 41.5 ps and top 26.3 ps at SS | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| clock port skew, new layouts | at most 41.65 ps | tile 13.4 ps at SS (sign-off), 12.7 ps from the mean in the ECO's extraction; top 43.1 ps at SS on the previous layout, **not met** (51 of 555 port registers over, the output stage latest); the new top's tree put its port registers within 14.4 ps of the mean, not yet routed | tile: recording runs on closure-tile-4 (25fc2f3, flow 7501c3f); new top: closure-top-5 at abd4c18; previous top: sign-off run of closure-top-4 before its ECO (scratch final report at 2902939), record "Closure from a clean checkout: the counters' group and the legalizer" |
+| clock port skew, new layouts | at most 41.65 ps | tile 13.4 ps at SS (sign-off), 12.7 ps from the mean in the ECO's extraction; top 43.1 ps at SS on the previous layout, **not met** (51 of 555 port registers over, the output stage latest); the new top's port registers -1.5 to +44.4 ps at global route, 192 beyond the ECO's 35 ps, not yet routed | tile: recording runs on closure-tile-4 (25fc2f3, flow 7501c3f); new top: closure-top-5 at abd4c18; previous top: sign-off run of closure-top-4 before its ECO (scratch final report at 2902939), record "Closure from a clean checkout: the counters' group and the legalizer" |
 | tile setup / hold, new flow, all modes | met | met (+13.8 ps / +9.4 ps); SIGNOFF PASS in `bira_tile-workload` and `bira_tile-shift`, run by hand with `--record` on the make-built tile (make's own sign-off runs were stopped) | closure-tile-4 at 25fc2f3 (make from a clean clone, 8 threads, flow 7501c3f), record "Closure from a clean checkout: the interleaved regions" |
-| top setup / hold after detailed route, fixed outline | met | previous layout: function +6.3 ps / +7.3 ps; shift hold -0.8 ps at two tile scan inputs, **not met** (own extraction, and the same in a sign-off run before the ECO on a scratch final report). New top: +6.9 ps at global route (SS alone), a timing session of the same routes -48.0 ps at the lanes' input budgets; detailed route not ended | closure-top-4, the top of the third clean run at 2902939; closure-top-5 at abd4c18 and 90fa868, record "Closure from a clean checkout: the counters' group and the legalizer" |
+| top setup / hold after detailed route, fixed outline | met | previous layout: function +6.3 ps / +7.3 ps; shift hold -0.8 ps at two tile scan inputs, **not met** (own extraction, and the same in a sign-off run before the ECO on a scratch final report). New top: +24.2 ps / +15.0 ps at global route after every repair (closure-top-6; -48.0 ps with the port registers on the mean of all registers, closure-top-5); detailed route not ended | closure-top-4, the top of the third clean run at 2902939; closure-top-5 at abd4c18 and 90fa868, record "Closure from a clean checkout: the counters' group and the legalizer" |
 | clock pin slew, TT | at most 60 ps | tile 56.3 ps, top 59.8 ps | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | SLVT share | at most 32% | 1.41% (tile), 1.61% (top with tiles) | `make slvt` on the sign-off netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py at c1f677c on the routed netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Scan shift at the 5 ns scan clock" |
