@@ -88,7 +88,7 @@ by the closing run.
 | throughput, 8 lanes | 9.6 fails/ns | 9.6038 fails/ns | bench `test=workload` in the `bira_top-workload` sign-off run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
 | latency, last fail to result | at most 12 cycles | 11 cycles | same run |
 | bench, coverage, gate-level simulation | all pass; 90% of lines and branches | pass at both levels (100% lines and branches at the top) | `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1), `bira_top-workload` run of top-eco-2-final (RTL 70d15be, flow 8eb37c1) |
-| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass, all four mutant survivors caught or proved | local `.ci/run` on a clean clone of b61baee; proofs record "Row count survivors of the top: a proof" |
+| bench, mutants, coverage on the RTL | all pass | 15 of 15 test steps pass; the four mutant survivors are caught by the count run or proved equal | local `.ci/run` on a clean clone of babc1eb; proofs record "Row count survivors of the top: a proof" |
 | model exactness | every verdict equals brute force | 20,000 of 20,000 regions | `python3 -m pytest tests/model`, commit 216f5af |
 | tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 35,682 synthesized at 25fc2f3 (36,272 before); 32,331 logic cells placed before 25fc2f3 | synthesis of the fourth clean run at 25fc2f3 and of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same syntheses |
@@ -121,10 +121,10 @@ small cases of their own, the proofs of the surviving mutants, `bira_tile` throu
 floorplan and constraint checks, the tile's views from there and the top's
 synthesis, and `signoff run --early` on both levels. Independent steps run
 side by side. It prints one line a step and a closing count. A local run of
-`.ci/run` on a clean clone of commit fd4a911, with an empty HOME, passed 15 of
-15 steps in 1,101 s on a machine that was also running the top's ECO route on
-8 threads and a sign-off run (1,173 s on 2902939, beside the top's detailed
-route), and CI's own run on the landing of 0437b5d took 1,322 s. The bench's count run takes every lane's FAILS counter past bit 19 in
+`.ci/run` on a clean clone of commit babc1eb, with an empty HOME, passed 15 of
+15 steps in 1,127 s on a machine that was also running the top's detailed
+route on 8 threads, and CI's own run on the landing of 45e2e8b took
+1,082 s. The bench's count run takes every lane's FAILS counter past bit 19 in
 about 90 s on one core,
 too long for the runs of design.json, so it runs on the bench of the bench
 step once that is built. scripts/prove_ack_sync.py proves that the acknowledge
