@@ -113,6 +113,14 @@ ECO_MODES_bira_tile ?= func
 # target is 5_route.done, touched once the rounds end clean: a run stopped in its third ECO step
 # had left a 5_route.odb with 1,269 router markers that make took as finished.
 ECO_ROUNDS := 4
+# Ahead of the ECO, the clock buffers and gates above late port registers go from RVT to SLVT on the
+# routed wires (flow/scripts/port_vt.tcl), where every register below them is a port register. On
+# the fourth clean run's routed top, 369 port registers lay beyond the ECO's 35 ps of the mean of
+# all registers; port_late moved 365 of them one buffer up and left the latest at +44.5 ps, and a
+# timing session with 46 such cells changed left 2 beyond it (run record "Closure from a clean
+# checkout: the interleaved regions"). The tile's port registers lie within 13 ps.
+PORT_VT_bira_top  ?= 1
+PORT_VT_bira_tile ?= 0
 
 # Repair on the global routes at one corner alone (flow/scripts/grt_corner_repair.tcl), hold at FF
 # and then setup at SS, after the repair of grt_balance.tcl with both corners loaded. Sign-off times
@@ -163,6 +171,12 @@ ifeq ($(ROUTE_REPAIR_$(1)),1)
 	done
 else
 	$$(call orfs,$(1),$$(DONT_USE_PNR),do-5_route do-5_route.sdc)
+endif
+ifeq ($(PORT_VT_$(1)),1)
+	$$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_port_vt_extract BIRA_ECO_MODE=func BIRA_ECO_STEP=extract)
+	$$(call orfs,$(1),$$(DONT_USE_PNR),run RUN_SCRIPT=$(abspath flow/scripts/port_vt.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_port_vt)
 endif
 ifeq ($(ROUTE_ECO_$(1)),1)
 	for round in $$$$(seq $(ECO_ROUNDS)); do \
@@ -279,7 +293,7 @@ $(eval $(call stage_stamp,bira_top,floorplan,$(addprefix flow/scripts/,top_die.t
 $(eval $(call stage_stamp,bira_top,place,$(COMMON_PLACE_HOOKS) $(addprefix flow/scripts/,top_release_regions.tcl top_region_cells.tcl top_place_repair.tcl),$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,cts,$(TOP_CTS_HOOKS),$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,bira_top,route,$(addprefix flow/scripts/,grt_layers.tcl grt_balance.tcl grt_corner_repair.tcl port_balance.tcl),$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl,$(REPAIR_SETTINGS)))
+$(eval $(call stage_stamp,bira_top,repair,flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/timing_view.tcl flow/scripts/port_vt.tcl,$(REPAIR_SETTINGS)))
 
 .PHONY: synth-top floorplan-top place-top image-top cts-top grt-top route-top final-top
 synth-top: $(TOP_RESULTS)/1_synth.odb

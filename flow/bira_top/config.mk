@@ -109,9 +109,10 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 15
 export BIRA_REPAIR_HOLD_MARGIN = 15
 export BIRA_HOLD_BUFFER_PERCENT = 40
-# Port registers are balanced about their own mean after the tree (tile_balance.tcl). Late ones
-# move one clock buffer up on the routed wires beyond 35 ps of the mean of all registers (port_late
-# in port_balance.tcl), where the ECO also judges them. Sign-off allows 41.65 ps. On the global
+# Port registers are balanced about their own mean after the tree (tile_balance.tcl). On the routed
+# wires, those beyond 35 ps of the mean of all registers first get SLVT clock cells above them
+# (port_vt.tcl, PORT_VT_bira_top in the Makefile), and any still late then move one clock buffer up
+# (port_late in port_balance.tcl), where the ECO also judges them. Sign-off allows 41.65 ps. On the global
 # routes (BIRA_GRT_PORT_LATE in grt_balance.tcl) the moves left the resizer's parasitics
 # inconsistent, and its repair stopped on EST-0104.
 export BIRA_ECO_PORT_LATE = 35
