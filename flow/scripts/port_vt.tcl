@@ -12,9 +12,12 @@
 # Here the clock cells above a late port register go from RVT to SLVT, nearest first: the leaf
 # buffer, then the buffer above it, then the clock gate. The flavours share footprint and pins,
 # so the routed wires stand as they are. A cell changes only if every register below it is a port
-# register, so that no other register's clock moves; the tree's dummy loads (clkload*) count as
-# none. Each round times the level again, up to four rounds. Registers still late are left to
-# port_late in the ECO that follows, which judges them against the same BIRA_ECO_PORT_LATE.
+# register, or if it is a buffer below a clock gate, whose registers are one unit's; the tree's
+# dummy loads (clkload*) count as none. Each round times the level again, up to four rounds.
+# Registers still late are left to port_late in the ECO that follows, which judges them against
+# the same BIRA_ECO_PORT_LATE. With port registers alone, two counter bits stayed beyond 35 ps on
+# the fourth clean run's top, in gated groups with the counters' other bits; port_late moved their
+# clock pins, and the ECO's incremental global route then stopped on GRT-0232 (congestion).
 #
 # The session reads the routed database and the parasitics that the ECO's extract step wrote from
 # it (5_4_route_pre_eco.spef), and writes the database back without extracting: an extraction in
@@ -44,6 +47,19 @@ proc port_vt_sinks {cell depth} {
   return $sinks
 }
 
+# Whether a clock buffer lies below a clock gate, through buffers only
+proc port_vt_gated {cell} {
+  while {[string match BUF* [get_property $cell ref_name]]} {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+  }
+  return [string match ICG* [get_property $cell ref_name]]
+}
+
 # The nearest RVT clock buffer or gate above a clock pin that is not yet SLVT and has only port
 # registers below it, up to four cells up; empty if there is none
 proc port_vt_candidate {pin port_names} {
@@ -59,6 +75,9 @@ proc port_vt_candidate {pin port_names} {
       return {}
     }
     if {[string match *_ASAP7_75t_R $ref]} {
+      if {[port_vt_gated $cell]} {
+        return $cell
+      }
       foreach sink [port_vt_sinks $cell 0] {
         if {![dict exists $port_names $sink]} {
           return {}
