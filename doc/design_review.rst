@@ -88,8 +88,9 @@ First review
      - medium
      - The coverage and completion step runs about 843 ps in RVT at SS before
        derate and uncertainty, against 833 ps.
-     - Logic is mapped to LVT, flip-flops and clock buffers stay RVT, and SLVT
-       is used only where LVT misses. One spare latency cycle is left for a split.
+     - Logic is mapped to LVT, flip-flops and the tree's clock buffers are RVT
+       (SLVT only above the routed top's late port registers), and SLVT is used
+       only where LVT misses. One spare latency cycle is left for a split.
      - placed timing of the tile at SS in the run table
    * - R9
      - medium

@@ -664,8 +664,10 @@ levels are well within it.
 **Timing.** The coverage and completion step (flag fan-out, six-flag OR,
 first-uncovered search over 24, triangle select) is the longest path. It runs
 about 840 ps in RVT at SS, so logic is mapped to LVT at synthesis, flip-flops
-and clock buffers stay RVT, and SLVT is used only where LVT still misses (at
-most 32% of cells). Setup is closed at SS 0.63 V 100 C with 5% OCV and 25 ps
+and the tree's clock buffers are RVT, and SLVT is used only where LVT still
+misses (at most 32% of cells). On the routed top, the clock buffers above port
+registers that lie more than 35 ps after the mean of all registers are SLVT,
+to keep them within the port window. Setup is closed at SS 0.63 V 100 C with 5% OCV and 25 ps
 uncertainty, hold at SS and FF with 8 ps.
 
 **Port budgets.** At the top, the fail lanes have 333 ps outside the block in

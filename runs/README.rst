@@ -528,7 +528,7 @@ taps and fill.
    * - closure-top-6
      - this record's commit
      - bira_top
-     - closure-top-5 with the port registers balanced about their own mean again: tree and global route with the corner repairs; detailed route running at the record
+     - closure-top-5 with the port registers balanced about their own mean again: tree and global route with the corner repairs; routed on as closure-top-7
      - +2.3 after the tree, +24.2 at global route (SS alone and after the shift repair)
      - 0.0 at global route
      - +11.9 after the tree, +15.0 at global route (FF alone), +15.0 in shift
@@ -537,6 +537,18 @@ taps and fill.
      - not read
      - not read
      - "Closure from a clean checkout: the interleaved regions", section "Port registers about their own mean again"
+   * - closure-top-7
+     - babc1eb's global routes; 040639e and c48b424 from the ECO on
+     - bira_top
+     - closure-top-6 routed on: detailed route to no marker (1 h 6 min, 8 threads), port_vt.tcl (48 clock buffers to SLVT above late port registers), two ECO rounds clean, final report, GDS, views; bira_top-workload and bira_top-shift sign-off runs with --record (SIGNOFF PASS both)
+     - +2.3 after detailed route, +7.5 after the ECO (sign-off +7.462)
+     - 0.0
+     - +1.3 after detailed route, +14.7 after the ECO, +14.8 in shift (sign-off +14.83)
+     - 0
+     - 0
+     - 10,746 synthesized
+     - 3,268.1 (sign-off)
+     - "Closure from a clean checkout: the interleaved regions", sections "The top routed, and its port registers on SLVT clock cells" and "The top's sign-off runs"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top

@@ -280,6 +280,149 @@ third clean run detailed routing moved their mean 11 ps later. The ECO's
 moves will take those registers one clock buffer earlier, and their input
 budgets with them, which no run has measured yet.
 
-Detailed routing started from these routes and was still running when
-this record was written, and the top's ECO, final report, views and sign-off
-runs have not run on the new tile.
+Detailed routing started from these routes (babc1eb).
+
+The top routed, and its port registers on SLVT clock cells
+-----------------------------------------------------------
+
+The top's detailed route, started again from the global routes above in
+the same clone (7b9ecc6, 8 threads), ended at no marker after five passes
+(7,040, 1,175, 982, 98 and 0 markers) in 1 h 6 min. The ECO's extraction
+of the routed top then read, with both corners loaded::
+
+    ECO status, func: open changed 0 setup 2.3 hold 1.3 slew 0 capacitance 0 markers 0 port 51.4
+
+so detailed routing kept setup and hold but moved the port registers later
+again. A timing session of the same database and extraction at SS alone
+(outside make) grouped them by the clock gate and leaf buffer above them,
+against the mean of all of clk's registers:
+
+=============================================  =========  ================
+port registers                                 registers  from the mean
+=============================================  =========  ================
+result output stage (16 leaf groups)           134        +46.0 to +51.4 ps
+port stages of lanes 0 and 1                   96         +39.0 to +43.9 ps
+port stages of lanes 2, 6 and 7                144        +32.8 to +37.4 ps
+port stages of lanes 3, 4 and 5                144        +27.5 to +30.7 ps
+ungated, behind the tree balance's buffers     38         +17.8 to +44.9 ps
+counter bits behind the counters' gates        2          +40.1 and +43.1 ps
+a result buffer's register                     1          -22.5 ps
+=============================================  =========  ================
+
+369 of the 559 lay beyond 35 ps, and every gated group hangs on a gate
+whose clock arrives 69 to 82 ps before the mean, through a first buffer and
+a leaf buffer of about 36 and 40 ps. The ECO's ``port_late`` moved 365 clock
+pins from the leaf buffers onto the first buffers, which then drove up to 67
+registers each, and stopped the make run::
+
+    Port late: 365 clock pins moved, latest port register +44.5 ps from the mean of all registers
+    Error: route_eco.tcl, 247 port_late: a port register still lies 44.5 ps after the mean
+
+A move one gate up the tree would take the gated groups 65 to 100 ps
+earlier, past the window on the other side. The clock cells above the late
+registers went instead from RVT to SLVT, whose cells in the kit have the
+same footprint and pins as the RVT cells (only the threshold implant
+layers differ), so the routed wires stand: flow/scripts/port_vt.tcl, a
+session of its own ahead of the ECO rounds, on the routed database and the
+ECO extract step's parasitics (040639e). Its first form changed a cell only
+if every register below it was a port register. It changed 46 cells and
+left two counter bits at +42.6 and +45.5 ps, whose gated groups hold the
+counters' other bits; ``port_late`` moved their two clock pins, and the
+ECO's incremental global route stopped on them::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Since c48b424 a buffer below a clock gate may change too. The step then
+read::
+
+    Port Vt: round 0, 369 port registers beyond 35.0 ps of the mean of all registers, 43 cells to SLVT
+    Port Vt: round 1, 66 port registers beyond 35.0 ps of the mean of all registers, 3 cells to SLVT
+    Port Vt: round 2, 4 port registers beyond 35.0 ps of the mean of all registers, 2 cells to SLVT
+    Port Vt: round 3, 0 port registers beyond 35.0 ps of the mean of all registers, 0 cells to SLVT
+    Port Vt: 48 cells to SLVT, port registers -19.9 to +34.0 ps about the mean of all registers, 0 beyond 35.0 ps
+    Port Vt: after, setup -1.1 ps, hold 3.2 ps
+
+The 48 cells are 40 BUFx8 (the leaf buffers of the output stage and of five
+lanes' port stages, the output stage's two first buffers and two counter
+leaves) and 8 of the tree balance's BUFx4; no clock gate changed. The
+worst setup path, now into the output stage (``data1[9]``), went from +2.3
+to -1.1 ps. The ECO rounds then read:
+
+=========================  ========  ========  =======  =====================================================================
+ECO step                   setup     hold      port     changes
+=========================  ========  ========  =======  =====================================================================
+round 1, function, before  -1.1 ps   +3.2 ps   34.0 ps  n/a
+round 1, function, after   +7.4 ps   +14.7 ps  33.8 ps  139 hold buffers, 1 cell resized; 280 nets routed again, to no marker
+round 1, shift, before     +99.2 ps  -0.3 ps   n/a      n/a
+round 1, shift, after      +98.7 ps  +14.7 ps  n/a      5 hold buffers; 10 nets routed again, 123 markers after 20 passes
+round 1, shift, route on   +99.2 ps  +14.8 ps  n/a      six passes (212, 212, 212, 1, 1 and 0 markers)
+round 2, function          +7.5 ps   +14.7 ps  33.9 ps  clean, nothing changed
+round 2, shift             +99.2 ps  +14.8 ps  n/a      clean, nothing changed
+=========================  ========  ========  =======  =====================================================================
+
+(port: the latest port register from the mean of all registers; the ECO's
+own extraction with both corners loaded.) The 123 markers after the shift
+repair's route were 122 metal spacing markers and one short, most between
+gated clock nets and the rails in the south band; the route step after it
+cleared them in six passes. The final report and GDS followed. The routed
+top is runs/pictures/bira_top_route.png, the flow's final report picture of
+this run.
+
+The top's sign-off runs
+-----------------------
+
+Two whole runs of the command on this build, by hand with ``--record`` and
+their own output folders (6 jobs each, side by side, the shift run from a
+second clone of the same commit over the same build), wrote the top's rows
+of runs/signoff.csv:
+
+====================  ===================  ===================
+figure                bira_top-workload    bira_top-shift
+====================  ===================  ===================
+verdict               SIGNOFF PASS         SIGNOFF PASS
+power                 40.567 mW            78.450 mW
+IR drop               0.490%               0.599%
+setup, every mode     +7.5 ps (func, SS)   same
+hold, every mode      +14.8 ps (FF)        same
+port skew of clk      32.4 ps (SS)         same
+clock pin slew, TT    40.3 ps              40.3 ps
+die                   92,384 um2           92,384 um2
+placed cells          22,644               22,644
+====================  ===================  ===================
+
+In both, ``record`` does not apply (the runs wrote the record), and ``lock``,
+``frozen``, ``antenna``, ``rebuilt`` and ``faults`` do not apply to the
+top. The port skew of clk is 32.4 ps at SS and 34.3 ps at FF against 41.65
+ps; the clocks check's port window read, at SS::
+
+    port_skew/func/SS/clk: 0.032376 ns (at most 0.04165), u_counters/fail_event[4]$_SDFF_PN0_/CLK at 0.8131, mean 0.7807; 0 of 555 port registers over
+
+The acknowledge toggle's 400 ps bound is the first path of the sign-off's
+setup report at each corner of the functional mode
+(timing/func/CORNER/setup.rpt, path group "path delay"); at SS::
+
+    Startpoint: u_counters/ack_toggle$_SDFFCE_PP0P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_apb_regs/u_ack_sync/stage1$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by apb_pclk)
+                                        0.2043   data arrival time
+                              0.4000    0.4000   max_delay
+                             -0.0311    0.3689   library setup time
+                                        0.1646   slack (MET)
+
+and +244.5 ps at TT and +286.0 ps at FF.
+
+The tile's two sign-off runs were repeated on the same tile build exactly as
+``make signoff-tile`` runs them (no ``--record``, 4 jobs, default output
+folders), against the tile rows that the recording runs had written: both
+read SIGNOFF PASS, ``record`` 19 of 19 in each.
+
+With those four runs in build/signoff, three of the project's scripts were
+run by hand on them: ``make ir-budget`` (PASS; the highest rail 0.893% at
+1.25 times the power, shift VDD, against 3%), ``make slvt`` (PASS; 1.50% in
+the tile, 2.20% in the top with its tiles, against 32%) and ``make bumps``
+(PASS; 4 by 10 bumps, 8 to 12 feed points each).
+
+``make signoff`` itself has not run as one run on these layouts: its make
+run had stopped at ``port_late``, and the top's stages after it ran as
+``make place-top final-top`` and ``make views`` in the same clone (the views'
+checks passed at both levels). The STIL written from this build's chain
+reports equals the committed one.

@@ -38,34 +38,34 @@ bira_top-shift,bench_fails_per_ns,9.6038
 bira_top-shift,bench_latency_cycles,11
 bira_top-shift,bench_traffic_end_ns,2617.7
 bira_top-shift,bench_traffic_start_ns,117.036
-bira_top-shift,cell_area_um2,2973.56
-bira_top-shift,core_area_um2,94111.3
-bira_top-shift,die_area_um2,97062.5
-bira_top-shift,excepted_endpoints,292
-bira_top-shift,exceptions,17
-bira_top-shift,hold_slack_ns,0.004717
-bira_top-shift,max_delays_ns,2.499
+bira_top-shift,cell_area_um2,3268.12
+bira_top-shift,core_area_um2,90940.6
+bira_top-shift,die_area_um2,92384
+bira_top-shift,excepted_endpoints,309
+bira_top-shift,exceptions,18
+bira_top-shift,hold_slack_ns,0.01483
+bira_top-shift,max_delays_ns,2.899
 bira_top-shift,period_ns,0.833
-bira_top-shift,power_mw,76.4146
-bira_top-shift,setup_slack_ns,0.000192
+bira_top-shift,power_mw,78.4502
+bira_top-shift,setup_slack_ns,0.007462
 bira_top-shift,synth_cells,10746
 bira_top-shift,timed_endpoints,20443
-bira_top-shift,wire_length_um,265361
+bira_top-shift,wire_length_um,320847
 bira_top-workload,bench_cycles,5889
 bira_top-workload,bench_fails_per_ns,9.6038
 bira_top-workload,bench_latency_cycles,11
 bira_top-workload,bench_traffic_end_ns,2617.7
 bira_top-workload,bench_traffic_start_ns,117.036
-bira_top-workload,cell_area_um2,2973.56
-bira_top-workload,core_area_um2,94111.3
-bira_top-workload,die_area_um2,97062.5
-bira_top-workload,excepted_endpoints,292
-bira_top-workload,exceptions,17
-bira_top-workload,hold_slack_ns,0.004717
-bira_top-workload,max_delays_ns,2.499
+bira_top-workload,cell_area_um2,3268.12
+bira_top-workload,core_area_um2,90940.6
+bira_top-workload,die_area_um2,92384
+bira_top-workload,excepted_endpoints,309
+bira_top-workload,exceptions,18
+bira_top-workload,hold_slack_ns,0.01483
+bira_top-workload,max_delays_ns,2.899
 bira_top-workload,period_ns,0.833
-bira_top-workload,power_mw,38.8956
-bira_top-workload,setup_slack_ns,0.000192
+bira_top-workload,power_mw,40.5674
+bira_top-workload,setup_slack_ns,0.007462
 bira_top-workload,synth_cells,10746
 bira_top-workload,timed_endpoints,20443
-bira_top-workload,wire_length_um,265361
+bira_top-workload,wire_length_um,320847
