@@ -419,7 +419,10 @@ With those four runs in build/signoff, three of the project's scripts were
 run by hand on them: ``make ir-budget`` (PASS; the highest rail 0.893% at
 1.25 times the power, shift VDD, against 3%), ``make slvt`` (PASS; 1.50% in
 the tile, 2.20% in the top with its tiles, against 32%) and ``make bumps``
-(PASS; 4 by 10 bumps, 8 to 12 feed points each).
+(PASS; 4 by 10 bumps, 8 to 12 feed points each). On the routed netlists of
+this build, ``make scan-sim`` passed (18 of 18 chains at a 5 ns shift vector,
+8,527 vectors), tests/scan/wrong_offset.sh passed (the simulation fails on
+exactly the 14 chains forced a vector ahead) and scripts/fourstate.sh passed.
 
 ``make signoff`` itself has not run as one run on these layouts: its make
 run had stopped at ``port_late``, and the top's stages after it ran as

@@ -54,14 +54,16 @@ c48b424), and both read SIGNOFF PASS in both workloads:
   SIGNOFF PASS (40.567 mW and 78.450 mW, IR 0.490% and 0.599%, port skew of
   clk 32.4 ps) and wrote the top's rows of runs/signoff.csv. The
   acknowledge bound reads +164.6 ps at SS in their timing reports.
-- On those four runs, `make ir-budget`, `make slvt` and `make bumps` pass.
+- On those four runs and layouts, `make ir-budget`, `make slvt`, `make bumps`,
+  `make scan-sim` (18 of 18 chains), its wrong-offset case and the
+  four-state simulation pass, run by hand.
 
 Open, each with its figure in signoff/pending:
 
 - `make_signoff`: `make signoff` as one run on these layouts (its make run
   stopped at the ECO's port moves, and the top's later stages ran as make
-  targets in the same clone), with make's own top sign-off runs and the
-  flat timing, scan shift and four-state scripts on the new layouts.
+  targets in the same clone), with make's own top sign-off runs and flat
+  timing on the new layouts.
 - Release 1.0 waits for the closing run.
 
 Each figure below names the run that made it and its commit. Figures without
@@ -89,7 +91,7 @@ by the closing run.
 | top setup / hold after detailed route, fixed outline | met | +2.3 ps / +1.3 ps after detailed route; +7.5 ps / +14.7 ps and shift hold +14.8 ps after the SLVT clock buffers and two ECO rounds (own extraction) | closure-top-7 (the fourth clean run's top at c48b424), record "Closure from a clean checkout: the interleaved regions" |
 | clock pin slew, TT | at most 60 ps | tile 57.8 ps, top 40.3 ps | recording runs of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
 | SLVT share | at most 32% | 1.50% (tile), 2.20% (top with tiles) | `make slvt`, by hand, on the sign-off netlists of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
-| scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,524 vectors) | scripts/scan_sim.py at c1f677c on the routed netlists of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Scan shift at the 5 ns scan clock" |
+| scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,527 vectors); the wrong-offset case fails exactly the 14 chains forced a vector ahead | `make scan-sim` and tests/scan/wrong_offset.sh, by hand, on the routed netlists of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
 | flat timing | every mode met | met in every mode and corner, the top's ports included (setup +0.2 ps to `res_data[56]`, hold +4.7 ps from `fail_valid[5]`; between registers +5.6 ps / +5.2 ps) | flat-timing-1, scripts/flat_timing.sh at 4e92dd5 on the sign-off netlists and SPEF of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Flat timing of the top's ports" |
 | static IR drop, top | 1.8% from the bumps | 0.490% (workload, 40.567 mW with each tile at 3.816 mW); shift 0.599% (78.450 mW with each tile at its own 9.031 mW) | `bira_top-workload` and `bira_top-shift` recording runs of closure-top-7 (the fourth clean run's top at c48b424), 4 by 10 bumps |
 | static IR drop, both levels | 3% per rail at 1.25 times the power | 0.893% (shift, VDD), 0.889% (func, VDD) | `make ir-budget`, by hand, on the four sign-off runs of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
