@@ -423,6 +423,9 @@ the tile, 2.20% in the top with its tiles, against 32%) and ``make bumps``
 this build, ``make scan-sim`` passed (18 of 18 chains at a 5 ns shift vector,
 8,527 vectors), tests/scan/wrong_offset.sh passed (the simulation fails on
 exactly the 14 chains forced a vector ahead) and scripts/fourstate.sh passed.
+scripts/flat_timing.sh (4 jobs) was stopped unfinished after 40 minutes, when
+the time for this record ran out; flat timing has not been read on these
+layouts.
 
 ``make signoff`` itself has not run as one run on these layouts: its make
 run had stopped at ``port_late``, and the top's stages after it ran as
