@@ -29,13 +29,13 @@ signoff_run() {
 # layouts
 step tile make --no-print-directory place-tile final-tile views-tile
 
-# The tile's sign-off reads only the tile's results, so it runs beside the top's build. The top's
-# sign-off reads its reports and waits for it.
-(
-  step signoff_tile signoff_run signoff/bira_tile.toml -j "$jobs"
-  step signoff_tile_shift signoff_run signoff/bira_tile.toml -j "$jobs" -D workload=shift -D power_mode=shift
-) &
+# The tile's sign-off reads only the tile's results, so it runs beside the top's build. Its two
+# workloads write to folders of their own and run side by side. The top's sign-off reads the
+# tile's reports and waits for both.
+step signoff_tile signoff_run signoff/bira_tile.toml -j "$jobs" &
 tile_signoff=$!
+step signoff_tile_shift signoff_run signoff/bira_tile.toml -j "$jobs" -D workload=shift -D power_mode=shift &
+tile_signoff_shift=$!
 
 step top make --no-print-directory TOP_TILE_VIEWS="$tile_results/bira_tile_typical.lib" \
   place-top final-top
@@ -45,7 +45,7 @@ step views make --no-print-directory views
 step stil bash -c 'make --no-print-directory stil && git diff --exit-code dft/bira_top.stil'
 
 # The two workloads of the top write to folders of their own, so they run side by side.
-wait "$tile_signoff"
+wait "$tile_signoff" "$tile_signoff_shift"
 step signoff_top signoff_run signoff/bira_top.toml -j "$jobs" &
 top_signoff=$!
 step signoff_top_shift signoff_run signoff/bira_top.toml -j "$jobs" -D workload=shift -D power_mode=shift

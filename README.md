@@ -150,8 +150,9 @@ simulation (scripts/scan_sim.py) with its wrong-offset case, the four-state
 simulation and the SLVT share (scripts/check_slvt.py). It has not yet run to
 its end. The STIL step compares the committed protocol with one written from
 the layouts' chain reports. The committed protocol was written from the
-placed chain reports of 25fc2f3's RTL (tile chains of 2,839 flops). The tile's sign-off runs go beside
-the top's build, and the top's two workloads run side by side.
+placed chain reports of 25fc2f3's RTL (tile chains of 2,839 flops). The tile's two sign-off runs go side by side,
+beside the top's build, and the top's two workloads run side by side. `SIGNOFF_JOBS`
+(default 4) gives each run's threads and flat timing's sessions.
 
 The project needs the tools of the machine image: `signoff` (the sign-off
 command, which judges what the project builds), OpenROAD-flow-scripts in
