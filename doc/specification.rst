@@ -316,7 +316,7 @@ A lane accepts one record per cycle while its tile is not stalled, which is
 
 Because the engine takes a region every three cycles, a lane runs at the full
 rate while its regions have three or more records each and results drain, as
-long as no two of its regions end on neighbouring records. When two open
+long as its regions end at least three records apart. When two open
 regions end on neighbouring records (at edges ``t`` and ``t + 1``), the engine
 copies the first at ``t + 1`` and the second only at ``t + 4``. If the next two
 records both open new regions, the first takes the analyzer copied at

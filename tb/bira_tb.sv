@@ -1122,8 +1122,8 @@ module bira_tb;
     expect_read(counter_address(0, FAILS), 32'h0, 1'b0, -1, "FAILS lane 0 after clear");
     expect_read(counter_address(7, RESULTS), 32'h0, 1'b0, -1, "RESULTS lane 7 after clear");
 
-    // Two interleaved open regions stall a lane only where both close on
-    // neighbouring records and rule 4 makes the second new region wait.
+    // Two interleaved open regions that close on neighbouring records stall a
+    // lane where rule 4 makes the second new region wait.
     load_case("interleave");
     for (int lane = 0; lane < LANES; lane++) predict_rule4(lane);
     core_cycles(1);
