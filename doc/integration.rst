@@ -305,13 +305,14 @@ the tile's GDS given as the top's, a missing SDC), and each failed.
 Known limits
 ------------
 
-The block is not yet signed off. Its figures above (clock insertion, slacks,
-power) come from the last signed-off layouts, whose top had a larger outline
-(198.50 by 488.97 um), and will change when both levels are built again on
-the current flow. These items stand open in the sign-off configuration's
-pending list:
-
-* ``make signoff`` has not run to its end. Two runs from a clean checkout have
-  rebuilt the tile through detailed route and into its first ECO round. The top
-  has been routed at its fixed outline only in a scratch run on the previous
-  tile's views, and no sign-off run has been made on the new layouts.
+Both levels' current layouts (runs closure-tile-4 and closure-top-7) read
+SIGNOFF PASS in both workloads, and ``make signoff`` ran to its end on them
+with every one of the project's checks passing. That run found the layouts
+built and did not rebuild them, and the requirements count the block signed
+off only after one ``make signoff`` that also rebuilds both levels from a
+clean checkout, so the block is not yet signed off; the item stands open in
+the sign-off configuration's pending list. The clock insertion, view checks,
+power and IR figures above come from the earlier layouts of runs tile-eco-3
+and top-eco-2-final (RTL before 25fc2f3, top outline 198.50 by 488.97 um).
+The current layouts' views and sign-off figures are in the run record
+"Closure from a clean checkout: the interleaved regions".

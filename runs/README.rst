@@ -549,6 +549,18 @@ taps and fill.
      - 10,746 synthesized
      - 3,268.1 (sign-off)
      - "Closure from a clean checkout: the interleaved regions", sections "The top routed, and its port registers on SLVT clock cells" and "The top's sign-off runs"
+   * - signoff-make-1
+     - 2cb6b27 (layouts of closure-tile-4 and closure-top-7)
+     - both
+     - ``make signoff`` as one run, the layouts found up to date by their stamps: 15 of 15 steps, SIGNOFF PASS in the four sign-off runs (record 19 of 19 and 20 of 20), flat timing and the other scripts pass
+     - +7.5 (top, func, SS), +13.8 (tile); flat +7.5
+     - 0.0
+     - +14.8 (top), +9.4 (tile); flat +0.5 (shift, SS)
+     - n/a
+     - 0 (sign-off drc)
+     - n/a
+     - n/a
+     - "Closure from a clean checkout: the interleaved regions", section "make signoff as one run"
    * - views-shift-1
      - d78515f (before); the fix lands with the record
      - bira_top

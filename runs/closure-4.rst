@@ -427,8 +427,88 @@ scripts/flat_timing.sh (4 jobs) was stopped unfinished after 40 minutes, when
 the time for this record ran out; flat timing has not been read on these
 layouts.
 
-``make signoff`` itself has not run as one run on these layouts: its make
+``make signoff`` itself had not run as one run on these layouts when the
+runs above were made (the next section has that run): its make
 run had stopped at ``port_late``, and the top's stages after it ran as
 ``make place-top final-top`` and ``make views`` in the same clone (the views'
 checks passed at both levels). The STIL written from this build's chain
 reports equals the committed one.
+
+``make signoff`` as one run
+---------------------------
+
+``make signoff`` (scripts/signoff.sh at 2cb6b27, ``SIGNOFF_JOBS=6``,
+``NUM_CORES=8``, an empty ``HOME``) ran to its end in the clone of this
+build, on 15 cores, in 2 h 20 min. Its layout steps found the tile, the top
+and both levels' views up to date by their content stamps (0 s each), so it
+signed the layouts that the make runs above had built; it did not rebuild
+them. The tile's two sign-off runs went side by side (the script ran them
+one after the other until 2cb6b27), then the top's two. Each step's status,
+from build/signoff_all::
+
+    PASS tile (0 s)
+    PASS top (0 s)
+    PASS views (0 s)
+    PASS stil (1 s)
+    PASS signoff_tile_shift (2402 s)
+    PASS signoff_tile (2450 s)
+    PASS signoff_top (3587 s)
+    PASS signoff_top_shift (3656 s)
+    PASS ir_budget (4 s)
+    PASS bumps (1 s)
+    PASS flat_timing (2005 s)
+    PASS scan_sim (245 s)
+    PASS scan_sim_offset (26 s)
+    PASS fourstate (112 s)
+    PASS slvt (1 s)
+    signoff: 15 passed, 0 failed
+
+The four sign-off runs' last lines::
+
+    SIGNOFF PASS bira_tile-workload: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bira_tile-shift: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bira_top-workload: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bira_top-shift: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` passed 19 of 19 items in each tile run and 20 of 20 in each top
+run, so every figure that runs/signoff.csv holds from the recording runs came
+out the same. The IR budget read 0.893% at 1.25 times the power on the worst
+rail (shift VDD: 0.116% in the tile, 0.599% at the top), the SLVT share 1.50%
+in the tile and 2.20% in the top with its tiles, the scan simulation 18 of 18
+chains, its wrong-offset case 4 of 18 (failing on exactly the 14 chains
+forced a vector ahead), and the STIL written from the chain reports equals
+the committed one.
+
+The hand-off views that ``make views`` had written on these layouts (which
+``make signoff`` found up to date) printed in their checks, among others::
+
+    VIEWS PASS bira_tile check_lef: LEF 84.510 x 109.890 um, 101 signal pins equal the netlist's 101 ports; 40384 instances, 0 macros, no physical-only cell
+    VIEWS PASS bira_tile check_liberty: three corners, 103 pins, 262 arcs each, clk insertion slow 464.76492 typical 325.60895 fast 247.08339 ps
+    VIEWS PASS bira_tile check_timing: func: SPEF annotates every driver with a load (336 without one); slacks as with the committed SDC (slow setup 13.76 hold 30.48, typical setup 186.77 hold 19.90, fast setup 264.08 hold 9.40 ps)
+    VIEWS PASS bira_top check_lef: LEF 193.860 x 476.550 um, 411 signal pins equal the netlist's 411 ports; 22652 instances, 8 macros, no physical-only cell
+    VIEWS PASS bira_top check_liberty: three corners, 413 pins, 1235 arcs each, clk insertion slow 841.08148 typical 626.45410 fast 501.29074 ps
+    VIEWS PASS bira_top check_timing: func: SPEF annotates every driver with a load (298 without one); slacks as with the committed SDC (slow setup 7.46 hold 35.29, typical setup 124.95 hold 23.12, fast setup 185.02 hold 14.83 ps)
+
+Flat timing (six sta sessions side by side, 2,005 s), in ps::
+
+    mode     corner  setup_wns  setup_tns   hold_wns   hold_tns setup_ports  hold_ports  verdict
+    func     slow          7.5        0.0       30.5        0.0         9.8        60.5  PASS
+    func     fast        181.6        0.0        9.3        0.0       181.6        27.1  PASS
+    shift    slow         82.2        0.0        0.5        0.0        82.2        21.3  PASS
+    shift    fast        256.0        0.0        0.7        0.0       256.0         0.7  PASS
+    capture  slow         82.2        0.0        0.5        0.0        82.2        21.3  PASS
+    capture  fast        256.0        0.0        0.7        0.0       256.0         0.7  PASS
+
+The func and shift rows equal those of the by-hand run that was stopped
+above. The thinnest margins are in shift: hold +0.5 ps at SS from
+``u_lane_pipe4/u_spine_stage/valid1`` into ``u_tile4/u_input_stage.main_valid``
+(scan_clk0), and +0.7 ps at FF from ``scan_in[2]`` into the head of a chain of
+``u_tile1``. Both cross the tile's edge, where neither level's own sign-off
+sees the whole path. They are met, with nothing to spare for a later change
+at either level.
+
+A ``make signoff`` from an empty build at one commit, which also rebuilds both
+levels, was started in a new clone at 2e031ed (8 threads); it had not
+reached the tile's detailed route when this record was written. It is the
+run that the requirements count (signoff/pending, ``make_signoff``).
+

@@ -22,49 +22,48 @@ placement of the third clean run at 2902939, on the new tile's views.
 
 ## Status
 
-The design is **not signed off**. The requirements count it signed off when
-one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and
-the project's scripts pass, and that run has not reached its end.
+`make signoff` ran to its end as one run at 2cb6b27 and passed 15 of 15
+steps: SIGNOFF PASS in `bira_tile-workload`, `bira_tile-shift`,
+`bira_top-workload` and `bira_top-shift`, and the project's scripts (IR
+budget, bumps, flat timing, scan shift simulation with its wrong-offset case,
+four-state simulation, SLVT share) pass (record "Closure from a clean
+checkout: the interleaved regions", section "make signoff as one run"). It
+signed the layouts of the fourth clean run, which `make` targets in the same
+clone had built and which its stamps found up to date; it did not rebuild
+them. The requirements count the design signed off after one `make signoff`
+that also rebuilds both levels from a clean checkout. That run has not
+reached its end, so the design is **not signed off** in that sense.
 
 The RTL changed at 25fc2f3: an analyzer that the engine copies at an edge
 takes a new region's first record at that edge, so a region that opens on the
-record after another region's end no longer waits a cycle (record "Closure
-from a clean checkout: the interleaved regions"). With it, the top's
+record after another region's end no longer waits a cycle. With it, the top's
 functional constraints bound the acknowledge toggle's crossing to 400 ps, the
 top's grid has its M5 straps every 16 rows as the tile, and the top's late
-port registers are mended on the routed wires. Both levels were laid out
-again by a fourth `make` run from a clean clone (25fc2f3 on 8 threads, moved
-forward with the flow and top changes before each level's stages ran, up to
-c48b424), and both read SIGNOFF PASS in both workloads:
+port registers are mended on the routed wires. Both levels were laid out by a
+fourth `make` run from a clean clone (25fc2f3 on 8 threads, moved forward with
+the flow and top changes before each level's stages ran, up to c48b424):
 
 - The tile synthesized to 35,682 cells and routed to no marker in 2 h 3 min;
-  its ECO read setup +13.8 ps and hold +9.4 ps and changed nothing. Two
-  sign-off runs by hand with `--record` wrote its rows of runs/signoff.csv
-  (3.816 mW and 9.031 mW, IR 0.228% and 0.116%, port skew 13.4 ps), and the
-  two runs that `make signoff-tile` makes, repeated on the same build, read
-  SIGNOFF PASS with `record` 19 of 19 in each.
+  its ECO read setup +13.8 ps and hold +9.4 ps and changed nothing.
 - The top (port registers balanced about their own mean after the tree)
   routed to no marker in 1 h 6 min. Detailed routing left 369 of its 559
   port registers more than 35 ps after the mean of all registers (the latest
-  +51.4 ps, 41.65 ps allowed), and the ECO's one-buffer moves of their clock
-  pins could not mend that. flow/scripts/port_vt.tcl now gives them SLVT
-  clock buffers on the routed wires ahead of the ECO (48 cells, c48b424),
-  after which two ECO rounds ended clean (setup +7.5 ps, hold +14.7 ps,
-  shift hold +14.8 ps). Two sign-off runs by hand with `--record` read
-  SIGNOFF PASS (40.567 mW and 78.450 mW, IR 0.490% and 0.599%, port skew of
-  clk 32.4 ps) and wrote the top's rows of runs/signoff.csv. The
-  acknowledge bound reads +164.6 ps at SS in their timing reports.
-- On those four runs and layouts, `make ir-budget`, `make slvt`, `make bumps`,
-  `make scan-sim` (18 of 18 chains), its wrong-offset case and the
-  four-state simulation pass, run by hand.
+  +51.4 ps, 41.65 ps allowed). flow/scripts/port_vt.tcl gives them SLVT clock
+  buffers on the routed wires ahead of the ECO (48 cells), after which two
+  ECO rounds ended clean (setup +7.5 ps, hold +14.7 ps, shift hold +14.8 ps).
+- Sign-off runs by hand with `--record` wrote runs/signoff.csv; the four runs
+  of `make signoff` read the same figures (`record` 19 of 19 at the tile, 20
+  of 20 at the top). The acknowledge bound reads +164.6 ps at SS in the top's
+  timing reports. Flat timing is met in every mode and corner; its thinnest
+  margins are shift hold across the tile's edge, +0.5 ps at SS and +0.7 ps at
+  FF.
 
 Open, each with its figure in signoff/pending:
 
-- `make_signoff`: `make signoff` as one run on these layouts (its make run
-  stopped at the ECO's port moves, and the top's later stages ran as make
-  targets in the same clone), with make's own top sign-off runs and flat
-  timing on the new layouts.
-- Release 1.0 waits for the closing run.
+- `make_signoff`: one `make signoff` from an empty build that rebuilds both
+  levels at one commit. From the stage times of the fourth clean run, such a
+  run takes about seven hours on this machine's 15 cores.
+- Release 1.0 waits for that run.
 
 Each figure below names the run that made it and its commit. Figures without
 a later run are from the last working builds, runs tile-eco-3 (RTL 9f40ffe,
@@ -84,17 +83,17 @@ by the closing run.
 | tile size | about 24,000 cells (corrected plan about 36,000 synthesized, 32,000 placed) | 35,682 synthesized at 25fc2f3 (36,272 before); 32,331 logic cells placed before 25fc2f3 | synthesis of the fourth clean run at 25fc2f3 and of RTL 70d15be (the same counts again in closure-tile-1 at 405d54a); placed cells from the `bira_tile-workload` run of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) |
 | block size | about 204,000 cells (corrected plan about 300,000) | 300,922 synthesized | same syntheses |
 | top outline | at most 92,500 um2 | 92,384 um2 (193.86 x 476.55 um), routed | `bira_top-workload` recording run of closure-top-7 (the fourth clean run's top at c48b424) |
-| tile setup / hold, all modes | met | met (+13.8 ps / +9.4 ps); SIGNOFF PASS in `bira_tile-workload` and `bira_tile-shift`, by recording runs and again as `make signoff-tile` runs them (record 19 of 19) | closure-tile-4 (25fc2f3, flow 7501c3f), record "Closure from a clean checkout: the interleaved regions" |
+| tile setup / hold, all modes | met | met (+13.8 ps / +9.4 ps); SIGNOFF PASS in `bira_tile-workload` and `bira_tile-shift`, by recording runs and again in `make signoff` (record 19 of 19) | closure-tile-4 (25fc2f3, flow 7501c3f); `make signoff` at 2cb6b27, record "Closure from a clean checkout: the interleaved regions" |
 | tile power, IR drop (inside the tile) | IR at most 0.6% | 3.816 mW func, 0.228%; shift 9.031 mW, 0.116% | `bira_tile-workload` and `bira_tile-shift` recording runs on closure-tile-4 (25fc2f3, flow 7501c3f), by hand |
-| top setup / hold, all modes | met | met (+7.5 ps / +14.8 ps); SIGNOFF PASS in `bira_top-workload` and `bira_top-shift` | recording runs of closure-top-7 (the fourth clean run's top at c48b424), by hand with `--record`, record "Closure from a clean checkout: the interleaved regions" |
+| top setup / hold, all modes | met | met (+7.5 ps / +14.8 ps); SIGNOFF PASS in `bira_top-workload` and `bira_top-shift`, by recording runs and again in `make signoff` (record 20 of 20) | closure-top-7 (the fourth clean run's top at c48b424); `make signoff` at 2cb6b27, record "Closure from a clean checkout: the interleaved regions" |
 | clock port skew | at most 41.65 ps | tile 13.4 ps and top 32.4 ps at SS (top 34.3 ps at FF) | recording runs of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
 | top setup / hold after detailed route, fixed outline | met | +2.3 ps / +1.3 ps after detailed route; +7.5 ps / +14.7 ps and shift hold +14.8 ps after the SLVT clock buffers and two ECO rounds (own extraction) | closure-top-7 (the fourth clean run's top at c48b424), record "Closure from a clean checkout: the interleaved regions" |
 | clock pin slew, TT | at most 60 ps | tile 57.8 ps, top 40.3 ps | recording runs of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
-| SLVT share | at most 32% | 1.50% (tile), 2.20% (top with tiles) | `make slvt`, by hand, on the sign-off netlists of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
-| scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,527 vectors); the wrong-offset case fails exactly the 14 chains forced a vector ahead | `make scan-sim` and tests/scan/wrong_offset.sh, by hand, on the routed netlists of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
-| flat timing | every mode met | met in every mode and corner, the top's ports included (setup +0.2 ps to `res_data[56]`, hold +4.7 ps from `fail_valid[5]`; between registers +5.6 ps / +5.2 ps) | flat-timing-1, scripts/flat_timing.sh at 4e92dd5 on the sign-off netlists and SPEF of tile-eco-3 (RTL 9f40ffe, flow 8eb37c1) and top-eco-2-final (RTL 70d15be, flow 8eb37c1), record "Flat timing of the top's ports" |
+| SLVT share | at most 32% | 1.50% (tile), 2.20% (top with tiles) | `make signoff` at 2cb6b27 on closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424), record section "make signoff as one run" |
+| scan shift simulation | every chain at the 5 ns scan clock | 18 of 18 chains at a 5 ns shift vector (8,527 vectors); the wrong-offset case fails exactly the 14 chains forced a vector ahead | `make signoff` at 2cb6b27 on closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424), record section "make signoff as one run" |
+| flat timing | every mode met | met in every mode and corner, the top's ports included (setup +7.5 ps between registers, +9.8 ps from `res_ready`; hold +0.5 ps at SS in shift from a lane pipe into `u_tile4`, +0.7 ps at FF from `scan_in[2]` into a chain of `u_tile1`) | `make signoff` at 2cb6b27 on closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424), record section "make signoff as one run" |
 | static IR drop, top | 1.8% from the bumps | 0.490% (workload, 40.567 mW with each tile at 3.816 mW); shift 0.599% (78.450 mW with each tile at its own 9.031 mW) | `bira_top-workload` and `bira_top-shift` recording runs of closure-top-7 (the fourth clean run's top at c48b424), 4 by 10 bumps |
-| static IR drop, both levels | 3% per rail at 1.25 times the power | 0.893% (shift, VDD), 0.889% (func, VDD) | `make ir-budget`, by hand, on the four sign-off runs of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
+| static IR drop, both levels | 3% per rail at 1.25 times the power | 0.893% (shift, VDD), 0.889% (func, VDD) | `make signoff` at 2cb6b27 on closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424), record section "make signoff as one run" |
 | DRC, LVS | clean | clean at both levels (DRC on the windows that the deck ran; LVS as a wiring trace, since asap7 has no deck) | sign-off runs of closure-tile-4 (25fc2f3, flow 7501c3f) and closure-top-7 (the fourth clean run's top at c48b424) |
 
 ## Using the repository
@@ -147,8 +146,9 @@ views, runs the command at both levels for both workloads, then the project's
 own scripts: the IR budget (scripts/ir_budget.py), the bump check
 (scripts/bumps.py), flat timing (scripts/flat_timing.sh), the scan shift
 simulation (scripts/scan_sim.py) with its wrong-offset case, the four-state
-simulation and the SLVT share (scripts/check_slvt.py). It has not yet run to
-its end. The STIL step compares the committed protocol with one written from
+simulation and the SLVT share (scripts/check_slvt.py). It ran to its end at
+2cb6b27 on layouts that it found up to date (15 of 15 steps in 2 h 20 min on
+15 cores, `SIGNOFF_JOBS=6`). The STIL step compares the committed protocol with one written from
 the layouts' chain reports. The committed protocol was written from the
 placed chain reports of 25fc2f3's RTL (tile chains of 2,839 flops). The tile's two sign-off runs go side by side,
 beside the top's build, and the top's two workloads run side by side. `SIGNOFF_JOBS`
