@@ -507,8 +507,25 @@ above. The thinnest margins are in shift: hold +0.5 ps at SS from
 sees the whole path. They are met, with nothing to spare for a later change
 at either level.
 
-A ``make signoff`` from an empty build at one commit, which also rebuilds both
-levels, was started in a new clone at 2e031ed (8 threads); it had not
-reached the tile's detailed route when this record was written. It is the
-run that the requirements count (signoff/pending, ``make_signoff``).
+A ``make signoff`` from an empty build, which also rebuilds both levels, was
+started in a new clone at 2e031ed (8 threads, ``SIGNOFF_JOBS=6``, an empty
+``HOME``). Its stages up to the tile's clock tree repeated the fourth run's
+exactly (every log figure equal). The tile's global route after its repair
+did not: its guides differ in a few nets (312,928 pin vias against 312,929,
+3D usage 1,916,319 against 1,916,315), so its detailed route differs from the
+first pass on (19,395 markers against 18,839). It routed to no marker in
+1 h 50 min, and its ECO round found it clean and changed nothing (setup
++12.3 ps, hold +10.1 ps, port 13.4 ps, against +13.8, +9.4 and 12.7 ps in
+the fourth run). The tile step took 8,562 s. Its two sign-off runs, side by
+side beside the top's build, read::
 
+    SIGNOFF PASS bira_tile-workload: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bira_tile-shift: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+with ``record`` 19 of 19 in each (3.815 mW and 9.030 mW, IR 0.228% and
+0.115%, setup +12.3 ps, hold +10.1 ps, port skew 13.8 ps). The top's stages
+ran up to its detailed route, which was under way when this record was
+written and is stopped with the session. Because global routing did not
+repeat, this run's layouts are new ones and are judged on their own; the
+fourth run's sign-off does not stand for them. This run, resumed, is the one
+that the requirements count (signoff/pending, ``make_signoff``).

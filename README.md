@@ -62,7 +62,11 @@ Open, each with its figure in signoff/pending:
 
 - `make_signoff`: one `make signoff` from an empty build that rebuilds both
   levels at one commit. From the stage times of the fourth clean run, such a
-  run takes about seven hours on this machine's 15 cores.
+  run takes about seven hours on this machine's 15 cores. One started at
+  2e031ed rebuilt the tile, which came out different from the fourth run's
+  (global route did not repeat) and read SIGNOFF PASS in both workloads
+  (setup +12.3 ps, hold +10.1 ps), and was stopped in the top's detailed
+  route.
 - Release 1.0 waits for that run.
 
 Each figure below names the run that made it and its commit. Figures without
