@@ -525,7 +525,7 @@ side beside the top's build, read::
 with ``record`` 19 of 19 in each (3.815 mW and 9.030 mW, IR 0.228% and
 0.115%, setup +12.3 ps, hold +10.1 ps, port skew 13.8 ps). The top's stages
 ran up to its detailed route, which was under way when this record was
-written and is stopped with the session. Because global routing did not
+written and was then stopped unfinished. Because global routing did not
 repeat, this run's layouts are new ones and are judged on their own; the
 fourth run's sign-off does not stand for them. This run, resumed, is the one
 that the requirements count (signoff/pending, ``make_signoff``).
